@@ -1,0 +1,401 @@
+Almandine-CAPRX specification
+=============================
+
+Almandine-CAPRX is the receive equalizer of a four-lane short-reach optical
+DSP. Each lane carries three CAP bands, and each of the twelve lane and band
+pairs is equalized by one copy of the band tile ``caprx_tile``. The top level
+``caprx`` registers the converter samples and broadcasts them to the tiles,
+generates the training reference, packs the decisions, and holds the register
+ring, the MSE monitors and the pass-through DAC bus. The block runs at
+1.0 GHz on ASAP7 and gives twelve 16-QAM symbols per cycle (48 Gb/s raw).
+Ports and registers are in the interface description.
+
+Sample stream and formats
+-------------------------
+
+A lane delivers 8 samples of 6 bits per cycle. We number the samples of a
+lane x[m] in time order, so the vector of cycle c holds x[8c] to x[8c+7] and
+x[8c+k] is in ``smp_data[6k+5:6k]``. A symbol lasts 8 samples (one cycle),
+and the equalizer works at two samples per symbol, at the points p = 8c+3 and
+p = 8c+7.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - signal
+     - format
+     - rule
+   * - sample x
+     - 6-bit signed
+     - as received
+   * - matched filter tap h
+     - 6-bit signed
+     - programmed
+   * - filter sum s
+     - 16-bit signed
+     - exact, 16 products of 12 bits
+   * - filter output z
+     - 8-bit signed
+     - sat8((s + 32) >> 6)
+   * - equalizer tap w
+     - 14-bit signed, Q2.12
+     - saturated to [-8192, 8191] after each update
+   * - rounded product r
+     - 10-bit signed
+     - (a x b + 2048) >> 12
+   * - tap term
+     - 11-bit signed
+     - two rounded products added or subtracted
+   * - equalizer output y
+     - 11 + clog2(EQ_TAPS) bits, signed
+     - exact sum of the tap terms
+   * - error e
+     - one bit wider than y
+     - y minus the target, exact
+   * - error port
+     - 8-bit signed
+     - sat8(e)
+
+Here ``>>`` is an arithmetic shift (floor), ``sat8`` clips to [-128, 127], and
+the rounding of the filter output and of each product is half up. As an
+example, a filter sum of -33 gives (-33 + 32) >> 6 = -1, and a sum of 8160
+gives 128, which saturates to 127.
+
+Tile function
+-------------
+
+Matched filters
+~~~~~~~~~~~~~~~
+
+The in-phase and quadrature filters of the Hilbert pair have 16 taps each,
+``mf_tap_i`` and ``mf_tap_q``. At each point p,
+
+    s_I(p) = sum over k = 0..15 of mf_tap_i[k] x x[p-k]
+
+and s_Q alike. The point p = 8c+3 needs samples from cycles c-2, c-1 and c,
+so the tile keeps the two vectors before the current one. The two complex
+outputs of cycle c are z(8c+3) and z(8c+7), each with z_I = sat8((s_I + 32)
+>> 6) and z_Q likewise.
+
+Equalizer
+~~~~~~~~~
+
+The equalizer is a T/2-spaced complex FIR of EQ_TAPS taps. Its window u[0]
+to u[EQ_TAPS-1] holds the newest filter outputs, u[0] the newest. At each
+enabled edge two samples enter: u[0] takes z(8c+7), u[1] takes z(8c+3), and
+u[k] takes the old u[k-2]. The output is
+
+    y_I = sum over k of r(u_I[k], w_I[k]) - r(u_Q[k], w_Q[k])
+
+    y_Q = sum over k of r(u_I[k], w_Q[k]) + r(u_Q[k], w_I[k])
+
+where r(a, b) = (a x b + 2048) >> 12 rounds each real product on its own.
+Rounding the complex sum instead gives other results. For u = 1+1j and
+w = 1024-1024j each product rounds to 0, so y_I = 0, where the rounded sum
+would be 1. The tap term needs 11 bits: for u = -128-128j and w = -8192+8191j
+the real term is 256 + 256 = 512.
+
+Slicer and error
+~~~~~~~~~~~~~~~~
+
+Each part of y is sliced on its own to one of four levels: below -64 gives -3,
+from -64 to -1 gives -1, from 0 to 63 gives +1 and from 64 up gives +3. The
+decision d is the level times 32, and its code is in the interface's symbol
+table. The target t is d when ``decision`` is 1, and the aligned reference
+symbol's level times 32 when it is 0. The error is e = y - t for each part.
+
+Tap update
+~~~~~~~~~~
+
+The taps follow the sign-error LMS rule w = w - 2^-step csgn(e) conj(u),
+applied with the error e of one symbol and the window u that produced it. We
+take sgn(v) = +1 for v >= 0 and -1 for v < 0, so sgn(0) = +1. The shift
+falls on the window sample before the sign, which keeps the floor of the
+shift from biasing the taps:
+
+    a = u_I[k] >> step,  b = u_Q[k] >> step
+
+    w_I[k] = sat14(w_I[k] - (sgn(e_I) a + sgn(e_Q) b))
+
+    w_Q[k] = sat14(w_Q[k] - (sgn(e_Q) a - sgn(e_I) b))
+
+``step`` runs from 0 to 7. At step 7 every nonzero a and b is -1 or 0. The
+update happens at every enabled edge while ``freeze`` is 0, and a register
+write to a tap part wins over that edge's update of that part. With
+``freeze`` at 1 the taps hold.
+
+Reference alignment
+~~~~~~~~~~~~~~~~~~~
+
+The top's reference generator advances every clk cycle, because the far-end
+transmitter keeps sending while ``adc_valid`` is 0 and the symbols lost in a
+gap must be skipped in the reference too. The tile captures ``ref_sym`` in a
+boundary register at every edge and passes it through a delay line of 32
+entries that also moves at every edge. S0 captures the entry selected by
+``ref_delay`` together with the sample vector, and from there the reference
+moves with the vector to E4. The reference compared with the symbol of the
+vector that arrived at the top's ports in cycle c is therefore the one that
+the top's generator put on ``ref_sym`` in cycle c - ``ref_delay``. Software
+sets the generator's phase with ``prbs_state`` and trims the channel delay
+with ``ref_delay``.
+
+Pipeline
+~~~~~~~~
+
+Every register of the table loads only at an enabled edge, one at which
+``pipe_en`` was 1 in the cycle before, and every register of the tile clears
+to 0 (taps and configuration to their reset values) at an edge where the
+tile's registered reset is asserted.
+
+.. list-table:: Tile pipeline, by enabled edge after S0
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - work
+   * - S0
+     - 0
+     - sample vector, delayed reference symbol
+   * - S1
+     - 1
+     - 64 products, compressed to carry-save sums; the two older vectors
+   * - S2
+     - 2
+     - the four 16-term sums
+   * - S3
+     - 3
+     - rounded and saturated filter outputs z(8c+3), z(8c+7)
+   * - E0
+     - 4
+     - equalizer window u (the equalizer input register)
+   * - E1
+     - 5
+     - 4 x EQ_TAPS real products in carry-save form
+   * - E2
+     - 6
+     - 4 x EQ_TAPS rounded products
+   * - E3
+     - 7
+     - equalizer output y
+   * - E4
+     - 8
+     - decision and error
+   * - E5 and output
+     - 9
+     - taps updated; ``dec_sym``, ``err_i``, ``err_q`` loaded
+
+The window of each symbol is carried beside the pipeline from E0 to E4. The
+loop from the equalizer input register (edge 4) to the taps that its error
+updates (edge 9) is 5 enabled edges, within the bound of 8. The taps that an
+update writes at edge 9 are first used by the E1 products formed at edge 10.
+
+The tile's latency is 9 enabled edges from S0 to the output registers. At the
+top, a vector on ``adc_data`` in cycle n with ``adc_valid`` at 1 is in the
+lane input register after edge n+1 and in S0 after edge n+2, so with
+``adc_valid`` held at 1 its decisions are in the tiles' output registers after
+edge n+11 and on ``dec_data`` after edge n+12.
+
+Stall rule
+~~~~~~~~~~
+
+``adc_valid`` is registered once at the top, in one register for each lane
+column, and that register drives ``pipe_en`` of the lane's three tiles, which
+goes straight to the tiles' pipeline clock gates. So a stall reaches every
+pipeline enable in all twelve tiles in the cycle after ``adc_valid`` is
+registered. Taps, history, window and every pipeline stage hold during a stall.
+
+Three groups of registers are exempt:
+
+- the configuration boundary registers, the configuration registers and
+  ``cfg_rdata``, whose clock gates are opened by the access itself;
+- the reference boundary register and delay line, which move at every edge;
+- ``dec_valid`` and the fill counter, which are not gated.
+
+Valid and fill
+~~~~~~~~~~~~~~
+
+The fill counter counts enabled edges after reset up to 9. ``dec_valid`` loads
+at every edge the value (``pipe_en`` and fill counter = 9), so it is 1 for
+exactly one cycle after each output register load that carries a vector
+received after reset, and 0 during stalls. The MSE monitors count only errors
+with ``dec_valid`` at 1. Every tile shares the latency and the enables of its
+lane, so a lane's three bands leave together. The top's ``dec_valid`` is the
+AND of the twelve tiles' ``dec_valid``, registered with ``dec_data``.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are ICG cells whose test enable is ``scan_en``. Every enable is
+ORed with the tile's registered reset, so a reset clears every register
+whatever ``adc_valid`` does. The tap registers' gate opens on an update
+(``pipe_en`` and not ``freeze``), on a write to a tap, or on reset.
+
+Top function
+------------
+
+Lane input and enable
+~~~~~~~~~~~~~~~~~~~~~
+
+The four lane input registers load ``adc_data`` when ``adc_valid`` is 1. Four
+copies of the ``adc_valid`` register, one under each lane column, give the
+lanes' ``pipe_en``. They are kept apart in synthesis and clear to 0 while the
+clk side is in reset, so no sample enters a tile during reset.
+
+Reference generator
+~~~~~~~~~~~~~~~~~~~
+
+The generator is a PRBS-15 with the polynomial x^15 + x^14 + 1. Its state s
+steps by new = s[14] xor s[13], s = {s[13:0], new}, and four steps are taken
+each cycle. The four new bits b0 (first) to b3 form the symbol {b0, b1, b2,
+b3}, which loads the ``ref_sym`` register that drives all twelve tiles. Reset
+loads the state 0x0001 and ``ref_sym`` 0. While ``enable`` is 0 the state and
+``ref_sym`` hold.
+
+The ``arm`` bit starts the generator with the traffic. While ``arm`` and
+``enable`` are 1 the generator holds, and at the first edge at which the
+registered ``adc_valid`` (lane 0's copy) is 1 it clears ``arm`` and takes its
+first step, together with that edge. After that it steps at every edge, gaps
+or not. So the reference that meets the first vector after arming is a known
+function of the loaded state and ``ref_delay``, which is how a bench or a
+bring-up script aligns it without knowing the ring's timing.
+
+Decisions and MSE
+~~~~~~~~~~~~~~~~~
+
+The output register loads at every edge, with the tiles' ``dec_sym`` packed
+into ``dec_data`` and the AND of their ``dec_valid``. Each of the twelve MSE
+monitors registers its tile's errors and ``dec_valid``, and adds
+err_i^2 + err_q^2 of each valid symbol to a 32-bit sum. After 2^N valid
+symbols (N from ``mse_window``) the sum is copied to the monitor's result, the
+window count increments and the sum restarts. Reads follow the snapshot rule
+of the interface.
+
+DAC bus
+~~~~~~~
+
+The DAC bus is two register stages that load at every edge and are never
+stalled, so ``dac_out`` follows ``dac_in`` by exactly 2 cycles. The valid bit
+of both stages clears while the clk side is in reset. The first stage sits in
+the channel between lanes 0 and 1 and the second in the channel between lanes
+2 and 3, so the longest unbuffered run is about 220 um.
+
+Register ring and bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node runs on ``ring_clk``. It collects a request frame, decodes the
+target, and either answers at once (status 1 or 2) or hands the request to the
+bridge. The bridge's ring half holds the request in ring_clk registers and
+toggles a request bit. The clk half passes the toggle through a two-flop
+synchronizer, captures the held request (the words are qualified by the
+toggle and never synchronized bit by bit), performs the access over the
+configuration bus, and returns the read data with a toggled acknowledge that
+is synchronized back. The node then sends the response.
+
+The configuration bus is registered at every hop: the bridge's request
+register, the top's bus register that drives the tiles, the tile's boundary
+register, the tile's ``cfg_rdata``, the top's read-back register. It has no
+multicycle path.
+
+Resets
+------
+
+Each clock has its own reset. ``rst_n`` and ``ring_rst_n`` are active low and
+asynchronous at the ports. Each is sampled by a two-flop synchronizer in its
+own domain, and everything after the synchronizer uses the reset
+synchronously. Each reset is also synchronized into the other domain.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - clears every clk register of the top and, through the four distribution registers and the tiles' reset boundary registers, every tile register. ``pipe_en``, ``dec_valid`` and ``dac_out_valid`` are 0. Both halves of the bridge are held in reset. The ring node stays up and answers every request with status 1, and a request in flight gets status 3.
+   * - ``ring_rst_n`` alone
+     - clears the ring node and both halves of the bridge. ``ring_out_frame`` is 0 and ``ring_in`` is ignored. The clk side outside the bridge runs on: decisions, MSE monitors and the DAC bus are unaffected.
+   * - both
+     - both of the above.
+
+Minimum length. Each reset must be held low for at least 16 clk cycles and at
+least 4 ring_clk cycles (16 ns at the nominal clocks), with both clocks
+running. That covers the two flops of each synchronizer, the distribution and
+tile boundary stages (2 clk cycles), the cross-domain synchronizers (2 cycles
+of the other clock) and the longest bridge handshake: a request toggle that
+changed just before the reset must reach the other side's synchronizer and
+settle while that side is still held, which takes 3 cycles of the other
+clock.
+
+Reset and traffic. A sample vector on ``adc_data`` during ``rst_n`` is
+dropped. The first vector after reset is the first one with ``adc_valid`` at 1
+once ``pipe_en`` is free of the reset, and it meets a history and a window of
+zeros. The first reference symbol after reset is 0 until the generator's
+first step has reached the tile's delay line, and the delay line itself starts
+from zeros.
+
+Floorplan and clocking
+----------------------
+
+These figures are the first plan. The tile outline is fixed at RTL freeze
+from the synthesized area at 58% utilization.
+
+.. list-table:: Tile
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - planned cells
+     - 3,400 scan flops, 200 clock gates, 22,000 logic cells
+   * - cell area
+     - about 4,000 um2
+   * - core at 58%
+     - about 6,900 um2, a first outline of 98 x 72 um
+   * - pins
+     - inputs on the south edge, outputs on the north, ``clk`` at the south centre
+   * - layers
+     - signals and supply on M1 to M5, supply straps on M5 as the tile's pins
+
+At the top the twelve tiles stand in four lane columns (lane 0 west) by three
+band rows (band 0 south), all in orientation R0, with 10 um channels between
+them. The array is 4 x 98 + 3 x 10 = 422 um wide and 3 x 72 + 2 x 10 = 236 um
+tall. The strips around it are 16 um (south), 16 um (north), 14 um (west) and
+20 um (east), so the die is 456 x 268 um, 1.70:1. The channels hold rows for
+the DAC bus stages, repeaters, clock buffers and hold buffers, and their tap
+cells are placed by the flow's own script.
+
+The clock budget is 100 ps of skew through the hierarchy: 40 ps inside a tile,
+30 ps between tile clock pins, and 30 ps between top registers and tile
+registers. The top's tree runs from ``clk`` at the south centre to the twelve
+tile clock pins and the top's own registers, balanced to the tile's insertion
+delay from its Liberty view. The ``ring_clk`` tree stays in the east strip.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The top drives ``pipe_en`` from a register under the lane column. Its wire
+climbs at most 260 um, so the tile is given 0.45 ns after the mean clock for
+it, which leaves about 0.40 ns inside the tile for the fan-out to its clock
+gates after 30 ps of uncertainty and the gate's setup. Other inputs come from
+top registers whose wires are shorter or buffered in the channels; they are
+given 0.60 ns. Tile outputs must be at their pins within 0.40 ns of the mean
+clock, leaving 0.60 ns minus uncertainty for the top's wire to its next
+register. They must not change earlier than 0.07 ns after the mean clock, so
+that a tile is hold-safe on its own and a scan hop from one tile to the next
+has margin for 30 ps of skew between tile clock pins, 20 ps of early flops
+inside a tile and the 5% derates.
+
+Power
+~~~~~
+
+The tile has M1 and M2 rails and vertical M5 straps. The top has horizontal
+M8 and vertical M9 straps over the die, stacked vias to the tiles' M5 straps,
+and its own rails and straps in the strips. The 3% static drop is shared as
+1.0% inside a tile and 2.0% from the bumps (each rail on a 50 um pitch) to the
+tile pins.
+
+Scan
+~~~~
+
+Every register but the synchronizers' first stages is a scan flop. A tile has
+four chains stitched by location, joined through the bands of each lane
+column by the top. The top adds two chains of its own clk registers and one
+of its ring_clk registers, so no chain crosses clocks.
