@@ -332,6 +332,64 @@ zeros. The first reference symbol after reset is 0 until the generator's
 first step has reached the tile's delay line, and the delay line itself starts
 from zeros.
 
+Register-level rules
+--------------------
+
+The model is cycle-exact at the tile's ports, so the following rules are part
+of the function. "Before the edge" means the value that a register holds in
+the cycle that ends with that edge.
+
+Tile
+~~~~
+
+- The reset boundary register samples ``rst_n`` at every edge. While it holds
+  the asserted value, every edge clears every tile register (taps and
+  configuration to their reset values). A ``rst_n`` low in cycle n therefore
+  clears the tile at edge n+2, and one cycle of ``rst_n`` at 0 is enough for
+  the tile alone.
+- An enabled edge is an edge with ``pipe_en`` at 1 in the cycle before it and
+  the reset boundary register not asserted.
+- The reference boundary register R0 loads ``ref_sym`` at every edge, and the
+  delay line D1 to D31 shifts at every edge (D1 from R0, Dk from Dk-1). The
+  selected entry is R0 for ``ref_delay`` = 0 and Dk for ``ref_delay`` = k.
+  S0 captures the selected entry before the edge. So the vector on
+  ``smp_data`` in cycle m-1 meets the reference that was on ``ref_sym`` in
+  cycle m-2-``ref_delay``.
+- At the S1 edge the products use S0 (vector c) and the history H1 (c-1) and
+  H2 (c-2) before the edge, and the history then shifts (H1 from S0, H2 from
+  H1).
+- The E1 products use the taps before the edge. The E4 edge uses ``decision``
+  before the edge, and the tap update uses ``freeze`` and ``step`` before the
+  edge, with E4's error and window.
+- A configuration access is captured by the configuration boundary registers
+  at edge n+1 and acts at edge n+2, as the interface describes. A write to a
+  tap part at an enabled edge replaces that part's update.
+- The fill counter clears on reset and increments at each enabled edge up to
+  9. ``dec_valid`` loads (``pipe_en`` and fill counter = 9) at every edge that
+  is not a reset edge, using the counter before the edge.
+
+Top
+~~~
+
+- ``rst_n`` passes a two-flop synchronizer and then five distribution
+  registers: one for each lane column, which drives the reset of the lane's
+  tiles and of its ``pipe_en`` register, and one for the rest of the top's clk
+  registers. A ``rst_n`` low in cycle j clears the top's clk registers at edge
+  j+4 and the tiles at edge j+5, and the release follows the same delays.
+- Lane L's ``pipe_en`` register loads ``adc_valid`` at every edge and clears
+  on reset. The lane input register loads ``adc_data`` at each edge with
+  ``adc_valid`` at 1.
+- The reference generator steps at an edge when ``enable`` is 1 and either
+  ``arm`` is 0 or lane 0's ``pipe_en`` register holds 1. ``arm`` clears at the
+  first edge at which lane 0's ``pipe_en`` holds 1. A write to ``prbs_state``
+  loads the state at its edge and no step is taken there. The ``ref_sym``
+  register loads the four new bits at each step, holds otherwise, and is 0
+  while ``arm`` is 1, so the tiles' delay lines fill with zeros while a start
+  is armed.
+- Each MSE monitor counts the valid errors of its tile. The window starts at
+  reset and at every write to ``mse_window``, and each completed window of
+  exactly 2^N valid errors updates the result and the window count.
+
 Floorplan and clocking
 ----------------------
 
