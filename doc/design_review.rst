@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the customer's
+requirements, by working concrete cases through it. Each finding below was
+fixed in the plan, and none eased a requirement. The last column names the
+test or run that covers the finding. A run named in it that has not been made
+yet is marked as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - After a completed write both bridge toggles are 1. ``rst_n`` alone
+       clears the clk side, the node sees the acknowledge fall and sends an
+       unrequested reply, and after release the last write is repeated.
+       ``ring_rst_n`` alone drops the request toggle, so address 0 of tile 0
+       is written with 0. A request taken while ``rst_n`` is held is never
+       acknowledged and the node hangs.
+     - high
+     - Each reset is synchronized into the other domain and holds both
+       halves of the bridge in reset. While the clk side is in reset the node
+       answers with status 1 and performs nothing, and a request in flight
+       gets status 3. The minimum reset length covers the cross-domain
+       synchronizers.
+     - ``caprx_tb`` reset runs: each reset alone in every clk cycle of a
+       bridge transfer, both together, at the minimum length, and an access in
+       the first cycle after each reset ends.
+   * - DR-2
+     - ``rst_n`` is held while the converters calibrate (``adc_valid`` 0). No
+       gated register gets an edge, so taps, delay lines and valid flags keep
+       random state, and a PRBS that powers up at zero stays there.
+     - high
+     - Every clock gate enable is ORed with the local reset. The PRBS loads
+       the nonzero state 0x0001 at reset.
+     - ``tile_reset`` case of ``caprx_tile_tb`` and the reset runs of
+       ``caprx_tb``, both with ``adc_valid`` held 0. Gate-level runs from
+       random starts and the four-state simulation are open.
+   * - DR-3
+     - The configuration bus was captured by S0, which loads only with
+       ``pipe_en``. A one-cycle write during a calibration gap is lost while
+       the bridge acknowledges it, and a read returns stale data. A tap write
+       in the cycle of an LMS update had no stated winner.
+     - high
+     - The configuration boundary registers, configuration registers and
+       ``cfg_rdata`` have their own clock gates, opened by the access. A tap
+       write wins over that edge's update of that tap part.
+     - ``tile_config`` and ``tile_stalls`` cases of ``caprx_tile_tb``
+       (every register with ``pipe_en`` low and toggling, a write at an
+       updating edge) and the stall run of ``caprx_tb``.
+   * - DR-4
+     - The far end keeps sending while the converters calibrate, but the
+       generator advanced only with ``pipe_en``. After a 3-cycle gap every
+       tile compares its symbols with a reference 3 symbols late and the taps
+       walk away.
+     - high
+     - The generator advances every clk cycle, and each tile's reference
+       delay line (0 to 31 cycles) runs every cycle ahead of S0. The
+       generator's state is loadable over the ring.
+     - ``top_train`` case of ``caprx_tb`` with gaps of 1 and many cycles,
+       bit-exact against the model, and ``tile_stalls`` of
+       ``caprx_tile_tb``.
+   * - DR-5
+     - The output registers hold during a stall. If ``dec_valid`` held with
+       them, ``adc_valid`` 1,1,0,1 would give four decisions for three
+       vectors, and the MSE monitors would count a held error twice.
+     - medium
+     - ``dec_valid`` comes from an ungated register (``pipe_en`` with a fill
+       count). The MSE monitors count only valid errors.
+     - Assertions in both benches that the count of decisions equals the
+       count of accepted vectors, under random gaps.
+   * - DR-6
+     - With the DAC stages in the west and east strips each of 257 nets is
+       422 to 440 um of unbuffered M6, with a 10-90% edge of about 400 ps
+       against the 320 ps limit.
+     - high
+     - The channels hold standard-cell rows with taps placed by our own
+       script. Stage 1 sits in the channel between lanes 0 and 1, stage 2 in
+       the channel between lanes 2 and 3, so the longest run is about 220 um.
+     - The DAC run of ``caprx_tb`` (exactly 2 cycles). The electrical check
+       after global route and at sign-off is open until the top is routed.
+   * - DR-7
+     - Sign-off times and powers the top at TT as well as SS and FF. A tile
+       view with no typical corner stops timing, power and IR at the top.
+     - high
+     - The tile's Liberty views are written at SS, TT and FF, each in a
+       session of its own.
+     - The tile's abstract target writes the three views. The top's full
+       sign-off run is open.
+   * - DR-8
+     - In shift mode at FF, band 1's clock pin 30 ps late and band 0's last
+       flop 20 ps early put the scan bit about 7 ps before band 1's mean
+       clock, and the derates take another 5 to 10 ps.
+     - medium
+     - Every tile output changes no earlier than 70 ps after the mean clock
+       (a minimum output delay in the tile's constraints), and the channels'
+       rows can take hold buffers.
+     - The tile's constraints. Shift-mode hold at FF in the top's sign-off,
+       flat timing and the scan shift simulation are open.
+   * - DR-9
+     - Rounding the complex sum instead of each product. For u = 1+1j and
+       w = 1024-1024j the two orders give 0 and 1. For u = -128-128j and
+       w = -8192+8191j the real part is 512, outside 10 bits.
+     - medium
+     - Each real product is rounded to its upper 10 bits (half up), and the
+       complex combination carries 11 bits.
+     - ``tile_saturation`` case of ``caprx_tile_tb``, bit-exact against the
+       model, and the model's own self-test.
+
+Settled by the specification
+----------------------------
+
+The review left these points to the specification, which settles them as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - point
+     - decision
+   * - error sign and sgn(0)
+     - e = y - t, and sgn(0) = +1 (the sign bit alone).
+   * - step range and the shift
+     - ``step`` is 0 to 7, and the shift falls on the window sample before
+       the sign, so the floor of the shift does not bias the taps.
+   * - ring frame, busy rule, read return
+     - Four-byte frames. A frame that starts while the node is busy is
+       ignored. The response carries the read data in bytes 2 and 3.
+   * - multi-word MSE results
+     - A read of ``mse_low`` takes a snapshot of the other two words.
+   * - stall protocol around writes
+     - Tap and filter writes during traffic take effect at a stated edge, so
+       the model follows them exactly. At the top they are made in a gap.
+   * - first vector and reference after reset
+     - History and window start from zeros, and the reference is 0 until the
+       generator's first step reaches the delay line. The ``arm`` bit starts
+       the generator with the first valid vector.
+   * - counting in the assertions
+     - Loop and alignment assertions count enabled cycles.

@@ -1,0 +1,944 @@
+#!/usr/bin/env python3
+"""Write the tile and top test cases from the bit-exact model."""
+
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+import caprx_model as model
+
+ROOT = Path(__file__).resolve().parent.parent
+MASK16 = 0xFFFF
+
+# Far end and line
+#
+# Each band is a Hilbert pair at 8 samples per symbol. The tile's matched
+# filters are Hann-windowed cosine and sine taps, scaled so that the window
+# flattens at the 6-bit limit. The far end's shaping filters are designed as
+# the dual of that filter bank: at the symbol points of every band's filter
+# output they give the band's own symbol, rotated by -45 degrees, and nothing
+# of the other bands or of the neighbouring symbols. The equalizer then only
+# has the line to correct, and the rotation lets both parts of the centre tap
+# carry gain.
+
+CARRIERS = (0.10, 0.25, 0.40)
+TRANSMIT_TAPS = 40
+ROTATION = np.exp(-1j * np.pi / 4)
+
+# A band at FULL_LEVEL has a symbol unit of 820 in the filter sum, 12.8 at the
+# filter output, and needs a centre tap near 1.77 + 1.77j to reach the
+# slicer's unit of 32. Three bands at that level would need a converter rms
+# near 22, far beyond the 6-bit range. So the tile cases carry the band under
+# test at 0.8 of it and the other two 10.5 dB lower, and the top cases carry
+# all bands at 0.56 of it, where the taps run into their limits and some
+# decisions are wrong.
+FULL_LEVEL = 820.0
+
+
+def receive_taps(carrier):
+    n = np.arange(model.MF_TAPS)
+    window = np.sin(np.pi * (n + 1) / 17) ** 2
+    phase = 2 * np.pi * carrier * (n - 7.5)
+    pair = window * np.cos(phase), window * np.sin(phase)
+    scale = 1.5 * 31 / max(np.abs(part).max() for part in pair)
+    return tuple(tuple(int(v) for v in np.clip(np.round(part * scale), -32, 31)) for part in pair)
+
+
+def transmit_filters(receive):
+    """Shaping filters that are orthogonal to the receive filter bank at the symbol points."""
+    span = TRANSMIT_TAPS + model.MF_TAPS - 1
+    best = None
+    for peak in range(7, span, 8):
+        lags = range(peak % 8, span, 8)
+        filters = []
+        residual = 0.0
+        for band in range(model.BANDS):
+            for part in (1, 1j):
+                rows = []
+                targets = []
+                for other, (taps_i, taps_q) in enumerate(receive):
+                    for lag in lags:
+                        want = ROTATION * part if (other == band and lag == peak) else 0
+                        for taps, value in ((taps_i, want.real), (taps_q, want.imag)):
+                            rows.append([taps[lag - k] if 0 <= lag - k < model.MF_TAPS else 0
+                                         for k in range(TRANSMIT_TAPS)])
+                            targets.append(value)
+                matrix = np.array(rows, dtype=float)
+                target = np.array(targets)
+                gram = matrix.T @ matrix + 1e-9 * np.eye(TRANSMIT_TAPS)
+                taps = np.linalg.solve(gram, matrix.T @ target)
+                residual = max(residual, float(np.abs(matrix @ taps - target).max()))
+                filters.append(np.round(taps, 7))
+        power = sum(float(np.sum(f ** 2)) for f in filters)
+        if residual < 1e-3 and (best is None or power < best[0]):
+            best = (power, peak, filters)
+    return best[1], best[2]
+
+
+RECEIVE = [receive_taps(carrier) for carrier in CARRIERS]
+PEAK, TRANSMIT = transmit_filters(RECEIVE)
+
+
+class SymbolStream:
+    """Far-end symbol codes of one band, indexed from a first (negative) symbol."""
+
+    def __init__(self, codes, first):
+        self.codes = np.asarray(codes, dtype=np.int64)
+        self.first = first
+
+    def __getitem__(self, index):
+        return self.codes[np.asarray(index) - self.first]
+
+    @classmethod
+    def prbs(cls, state, first, count):
+        return cls(model.prbs_symbols(state, count)[1], first)
+
+    @classmethod
+    def random(cls, seed, first, count):
+        return cls(np.random.RandomState(seed).randint(0, 16, count), first)
+
+
+LEVEL_OF_CODE = np.array([-3, -1, 3, 1])
+
+
+def code_levels(codes):
+    return LEVEL_OF_CODE[codes >> 2 & 3], LEVEL_OF_CODE[codes & 3]
+
+
+class Lane:
+    """One lane: three bands from the far end, the line, and the converter."""
+
+    def __init__(self, levels, delays, line=(1.0,), line_delay=0, gain=1.0, noise=0.3, seed=1):
+        self.levels = levels
+        self.delays = delays
+        self.line = np.array(line)
+        self.line_delay = line_delay
+        self.gain = gain
+        self.noise = noise
+        self.seed = seed
+
+    def vectors(self, streams, cycles):
+        """Vector c carries symbol c - delay of each band at the centre tap."""
+        samples = cycles * model.SAMPLES
+        margin = 256
+        total = samples + 2 * margin
+        signal = np.zeros(total)
+        centre = 7 - 4 * model.CENTRE_TAP
+        for band, stream in enumerate(streams):
+            if self.levels[band] == 0:
+                continue
+            offset = 8 * self.delays[band] + centre - PEAK - self.line_delay
+            symbols = np.arange((-margin - offset) // 8 - 1, (samples + margin - offset) // 8 + 1)
+            level_i, level_q = code_levels(stream[symbols])
+            position = 8 * symbols + offset + margin
+            keep = (position >= 0) & (position < total)
+            pulses_i = np.zeros(total)
+            pulses_q = np.zeros(total)
+            pulses_i[position[keep]] = level_i[keep]
+            pulses_q[position[keep]] = level_q[keep]
+            shaped = np.convolve(pulses_i, TRANSMIT[2 * band]) + np.convolve(pulses_q, TRANSMIT[2 * band + 1])
+            signal += self.levels[band] * shaped[:total]
+        received = self.gain * np.convolve(signal, self.line)[margin:margin + samples]
+        received += self.noise * np.random.RandomState(self.seed).randn(samples)
+        self.clipped = float(np.mean(np.abs(received) > 31.5))
+        self.rms = float(np.std(received))
+        quantized = np.clip(np.floor(received + 0.5), -32, 31).astype(np.int64)
+        return [tuple(int(v) for v in row) for row in quantized.reshape(cycles, model.SAMPLES)]
+
+
+def band_loading(band, level=0.8 * FULL_LEVEL, others=0.3):
+    # The other two bands 10.5 dB below the band under test
+    return tuple(level if b == band else others * level for b in range(model.BANDS))
+
+
+# Register helpers
+
+def mf_writes(band):
+    taps_i, taps_q = RECEIVE[band]
+    return ([(model.MF_TAP_I + k, v & MASK16) for k, v in enumerate(taps_i)]
+            + [(model.MF_TAP_Q + k, v & MASK16) for k, v in enumerate(taps_q)])
+
+
+def tap_writes(taps_i, taps_q, skip_reset=False):
+    writes = []
+    for k in range(model.EQ_TAPS):
+        reset_i = model.UNIT_TAP if k == model.CENTRE_TAP else 0
+        if not (skip_reset and taps_i[k] == reset_i):
+            writes.append((model.EQ_TAP + 2 * k, taps_i[k] & MASK16))
+        if not (skip_reset and taps_q[k] == 0):
+            writes.append((model.EQ_TAP + 2 * k + 1, taps_q[k] & MASK16))
+    return writes
+
+
+def control(freeze=0, decision=0, step=4):
+    return freeze | decision << 1 | step << 4
+
+
+def write(address, data):
+    return (1, address, data & MASK16)
+
+
+def read(address):
+    return (0, address, 0)
+
+
+# Figures of a run
+
+def mse_db(errors):
+    errors = np.asarray(errors, dtype=float)
+    if len(errors) == 0:
+        return float("nan")
+    return float(10 * np.log10(np.mean(errors[:, 0] ** 2 + errors[:, 1] ** 2) / 32 ** 2))
+
+
+# Tile cases
+
+class TileBench:
+    """Builds a tile stimulus cycle by cycle and runs the model beside it."""
+
+    def __init__(self, vectors=None, references=None):
+        self.tile = model.Tile()
+        self.vectors = vectors
+        self.references = references
+        self.lines = []
+        self.expect = []
+        self.valid = []
+
+    @property
+    def now(self):
+        return len(self.lines)
+
+    def cycle(self, pipe_en=0, rst_n=1, access=None, samples=None, ref=None, select=1):
+        n = self.now
+        if samples is None:
+            samples = self.vectors[n] if self.vectors is not None else model.ZERO_VECTOR
+        if ref is None:
+            ref = int(self.references[n]) if self.references is not None else 0
+        line = model.TileInput(rst_n=rst_n, pipe_en=pipe_en, samples=samples, ref_sym=ref)
+        if access is not None:
+            line.cfg_sel = select
+            line.cfg_we, line.cfg_addr, line.cfg_wdata = access
+        self.lines.append(line)
+        self.tile.step(line.rst_n, line.pipe_en, line.cfg_sel, line.cfg_we, line.samples,
+                       line.ref_sym, line.cfg_addr, line.cfg_wdata)
+        self.expect.append(model.expect_word(self.tile))
+        if self.tile.dec_valid:
+            self.valid.append((n, self.tile.dec_sym, self.tile.err_i, self.tile.err_q))
+
+    def reset(self, cycles, pipe_en=0, settle=True):
+        for _ in range(cycles):
+            self.cycle(pipe_en=pipe_en, rst_n=0)
+        # The reset boundary register still clears the tile at the edge after
+        # rst_n rises, so an access in that cycle is dropped.
+        if settle:
+            self.cycle()
+
+    def run(self, cycles, pipe_en=1):
+        for _ in range(cycles):
+            self.cycle(pipe_en=pipe_en)
+
+    def access(self, accesses, pipe_en=0):
+        for item in accesses:
+            self.cycle(pipe_en=pipe_en, access=item)
+
+    def configure(self, writes, pipe_en=0):
+        self.access([write(a, d) for a, d in writes], pipe_en)
+
+    def decisions(self):
+        return len(self.valid)
+
+
+def symbol_errors(bench, stream, delay, first_cycle, last_cycle, valid_cycles):
+    """Count decisions that differ from the far-end symbols, for vectors taken in a cycle window."""
+    errors = 0
+    total = 0
+    for (cycle, sym, _, _), vector_cycle in zip(bench.valid, valid_cycles):
+        if first_cycle <= vector_cycle < last_cycle:
+            total += 1
+            errors += int(sym != stream[vector_cycle - delay])
+    return errors, total
+
+
+def vector_cycles(bench):
+    """The cycle in which each decided vector was on smp_data, in decision order."""
+    return [n for n, line in enumerate(bench.lines) if line.pipe_en and line.rst_n]
+
+
+def training_figures(bench, stream, delay, switch_cycle):
+    """MSE and symbol errors over vectors whose four predecessors came in the cycles just before.
+
+    After a stall the history and the window join vectors that were not
+    adjacent on the line, so the next few outputs are filtered badly whatever
+    the taps are. We leave those out of the figures.
+    """
+    taken = vector_cycles(bench)
+    rows = []
+    for index, ((cycle, sym, err_i, err_q), vector) in enumerate(zip(bench.valid, taken)):
+        if index >= 4 and all(taken[index - k] == vector - k for k in range(1, 5)):
+            rows.append((cycle, vector, sym, (err_i, err_q)))
+    before = [e for _, _, _, e in rows[:256]]
+    training = [e for cycle, _, _, e in rows if cycle < switch_cycle][-512:]
+    directed = [(cycle, vector, sym, e) for cycle, vector, sym, e in rows if cycle > switch_cycle + 16]
+    errors = sum(int(sym != stream[vector - delay]) for _, vector, sym, _ in directed)
+    return (mse_db(before), mse_db(training), mse_db([e for *_, e in directed]), errors, len(directed))
+
+
+class TileCase:
+    def __init__(self, name, bench, note=""):
+        self.name = name
+        self.bench = bench
+        self.note = note
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        bench = self.bench
+        (folder / "length.hex").write_text(f"{len(bench.lines):08x}\n")
+        (folder / "stim.hex").write_text("".join(f"{line.word():020x}\n" for line in bench.lines))
+        (folder / "expect.hex").write_text("".join(f"{word:010x}\n" for word in bench.expect))
+
+
+def prbs_references(state, count):
+    return model.prbs_symbols(state, count)[1]
+
+
+def training_lane(band, cycles, state, seed, line, line_delay, delay):
+    stream = SymbolStream.prbs(state, -64, cycles + 128)
+    delays = [delay] * model.BANDS
+    lane = Lane(band_loading(band), delays, line, line_delay, seed=seed)
+    streams = [stream] * model.BANDS
+    return lane.vectors(streams, cycles), stream, lane
+
+
+def trained_taps(band, vectors, stream, delay, cycles, step=3):
+    """Train a tile offline on a lane and return its taps, for preloading."""
+    bench = TileBench(vectors, [int(stream[m]) for m in range(cycles)])
+    bench.reset(2)
+    bench.configure(mf_writes(band) + [(model.REF_DELAY, delay - 1), (model.CONTROL, control(step=step))])
+    bench.run(cycles - bench.now)
+    return list(bench.tile.taps_i), list(bench.tile.taps_q)
+
+
+def tile_workload():
+    band = 1
+    cycles = 2600
+    delay = 6
+    line = (-0.12, 1.0, 0.12)
+    train_vectors, train_stream, _ = training_lane(band, 6000, 0x2A5F, 11, line, 1, delay)
+    taps_i, taps_q = trained_taps(band, train_vectors, train_stream, delay, 6000)
+
+    streams = [SymbolStream.random(100 + b, -64, cycles + 128) for b in range(model.BANDS)]
+    lane = Lane(band_loading(band), [delay] * model.BANDS, line, 1, seed=12)
+    vectors = lane.vectors(streams, cycles)
+    references = prbs_references(0x0001, cycles)
+
+    bench = TileBench(vectors, references)
+    bench.reset(4)
+    bench.configure(mf_writes(band) + tap_writes(taps_i, taps_q)
+                    + [(model.REF_DELAY, delay - 1), (model.CONTROL, control(decision=1, step=4))])
+    bench.run(2)
+    start = bench.now
+    bench.run(2200)
+    bench.run(cycles - bench.now, pipe_en=0)
+    errors, total = symbol_errors(bench, streams[band], delay, start, bench.now, vector_cycles(bench))
+    directed = mse_db([(e_i, e_q) for _, _, e_i, e_q in bench.valid])
+    note = f"decision-directed MSE {directed:.1f} dB, symbol errors {errors}/{total}, converter rms {lane.rms:.1f}"
+    return TileCase("workload", bench, note)
+
+
+def tile_train():
+    band = 0
+    cycles = 8200
+    delay = 4
+    line = (0.1, 1.0, -0.15)
+    vectors, stream, lane = training_lane(band, cycles, 0x5B3C, 21, line, 1, delay)
+    references = [int(stream[m]) for m in range(cycles)]
+
+    bench = TileBench(vectors, references)
+    bench.reset(3)
+    bench.configure(mf_writes(band) + [(model.REF_DELAY, delay - 1), (model.CONTROL, control(step=3))])
+    bench.access([read(model.CONTROL), read(model.REF_DELAY), read(model.PARAMS)])
+    bench.run(40)
+
+    # Training, with reads of the adapting taps
+    for k in range(12):
+        bench.run(400)
+        tap = k % model.EQ_TAPS
+        bench.access([read(model.EQ_TAP + 2 * tap), read(model.EQ_TAP + 2 * tap + 1)], pipe_en=1)
+
+    # Switch to decision-directed operation in traffic
+    switch = bench.now
+    bench.access([write(model.CONTROL, control(decision=1, step=4)), read(model.CONTROL)], pipe_en=1)
+    for k in range(6):
+        bench.run(400)
+        tap = (k + 2) % model.EQ_TAPS
+        bench.access([read(model.EQ_TAP + 2 * tap), read(model.EQ_TAP + 2 * tap + 1)], pipe_en=1)
+    bench.run(60)
+
+    # Freeze and read a consistent set of taps
+    bench.access([write(model.CONTROL, control(freeze=1, decision=1, step=4))], pipe_en=1)
+    bench.run(4)
+    bench.access([read(model.EQ_TAP + k) for k in range(2 * model.EQ_TAPS)], pipe_en=1)
+    bench.run(cycles - bench.now, pipe_en=0)
+
+    before, training, directed, errors, total = training_figures(bench, stream, delay, switch)
+    note = (f"MSE {before:.1f} dB at start, {training:.1f} dB after training, {directed:.1f} dB "
+            f"decision-directed, symbol errors {errors}/{total}, converter rms {lane.rms:.1f}")
+    return TileCase("train", bench, note)
+
+
+def tile_stalls():
+    band = 2
+    cycles = 9000
+    delay = 9
+    line = (-0.1, 1.0, 0.1, -0.05)
+    vectors, stream, lane = training_lane(band, cycles, 0x1F0D, 31, line, 1, delay)
+    references = [int(stream[m]) for m in range(cycles)]
+
+    bench = TileBench(vectors, references)
+    bench.reset(3)
+    bench.configure(mf_writes(band) + [(model.REF_DELAY, delay - 1), (model.CONTROL, control(step=3))])
+    bench.run(200)
+
+    def stall_patterns(rounds):
+        for k in range(rounds):
+            # One-cycle stalls
+            for _ in range(8):
+                bench.run(23)
+                bench.run(1, pipe_en=0)
+            # A long stall with accesses in it
+            bench.run(57)
+            bench.run(3, pipe_en=0)
+            tap = k % model.EQ_TAPS
+            bench.access([read(model.EQ_TAP + 2 * tap), read(model.EQ_TAP + 2 * tap + 1),
+                          read(model.CONTROL), write(model.REF_DELAY, delay - 1), read(model.REF_DELAY)])
+            bench.run(32, pipe_en=0)
+            # Every other cycle, then two valid and three stalled. The history and
+            # the window span every gap, so these vectors are filtered badly and
+            # we keep the runs short to let training go on.
+            for _ in range(30):
+                bench.run(1)
+                bench.run(1, pipe_en=0)
+            for _ in range(8):
+                bench.run(2)
+                bench.run(3, pipe_en=0)
+            bench.run(400)
+
+    stall_patterns(7)
+
+    # Switch to decision-directed operation in a stall
+    bench.run(2, pipe_en=0)
+    switch = bench.now
+    bench.access([write(model.CONTROL, control(decision=1, step=4)), read(model.CONTROL)])
+    bench.run(2, pipe_en=0)
+    stall_patterns(2)
+    bench.run(cycles - bench.now - 20)
+    bench.run(20, pipe_en=0)
+
+    before, training, directed, errors, total = training_figures(bench, stream, delay, switch)
+    note = (f"MSE {before:.1f} dB at start, {training:.1f} dB after training, {directed:.1f} dB "
+            f"decision-directed, symbol errors {errors}/{total}, converter rms {lane.rms:.1f}")
+    return TileCase("stalls", bench, note)
+
+
+def all_addresses():
+    return list(range(0x00, 0x33)) + [0x33, 0x3F, 0x40, 0x7F, 0x80, 0xC3, 0xFF]
+
+
+def config_values(seed):
+    rng = np.random.RandomState(seed)
+    values = {}
+    for k in range(16):
+        values[model.MF_TAP_I + k] = int(rng.randint(0, 1 << 16))
+        values[model.MF_TAP_Q + k] = int(rng.randint(0, 1 << 16))
+    for k in range(2 * model.EQ_TAPS):
+        values[model.EQ_TAP + k] = int(rng.randint(0, 1 << 16))
+    values[model.CONTROL] = int(rng.randint(0, 1 << 16)) | 1
+    values[model.REF_DELAY] = int(rng.randint(0, 1 << 16))
+    values[model.PARAMS] = int(rng.randint(0, 1 << 16))
+    for address in (0x2A, 0x2F, 0x33, 0x40, 0xFF):
+        if address >= model.EQ_TAP + 2 * model.EQ_TAPS:
+            values[address] = int(rng.randint(0, 1 << 16))
+    return values
+
+
+def tile_config():
+    band = 1
+    cycles = 1900
+    delay = 5
+    vectors, stream, _ = training_lane(band, cycles, 0x3C71, 41, (1.0,), 0, delay)
+    references = [int(stream[m]) for m in range(cycles)]
+    bench = TileBench(vectors, references)
+    bench.reset(2)
+
+    # Reset values, every address back to back
+    bench.access([read(a) for a in all_addresses()])
+
+    # Every register written and read back with pipe_en low
+    values = config_values(51)
+    bench.access([write(a, d) for a, d in values.items()])
+    bench.access([read(a) for a in all_addresses()])
+
+    # Extreme values and sign extension
+    extremes = [(model.MF_TAP_I, 0x0020), (model.MF_TAP_I + 1, 0x001F), (model.MF_TAP_Q + 15, 0xFFE0),
+                (model.EQ_TAP, 0x2000), (model.EQ_TAP + 1, 0x1FFF), (model.EQ_TAP + 2, 0xC000),
+                (model.CONTROL, 0xFF8E), (model.REF_DELAY, 0xFFFF)]
+    for address, data in extremes:
+        bench.access([write(address, data), read(address)])
+
+    # Write then read of the same address in the next cycle, and a deselected access
+    bench.access([write(model.REF_DELAY, 0x0011), read(model.REF_DELAY), write(model.REF_DELAY, 0x0003),
+                  read(model.REF_DELAY), read(model.REF_DELAY)])
+    bench.cycle(access=write(model.REF_DELAY, 0x001C), select=0)
+    bench.cycle(access=read(model.CONTROL), select=0)
+    bench.access([read(model.REF_DELAY)])
+    bench.cycle()
+    bench.cycle()
+
+    # Again with pipe_en toggling and the taps frozen
+    bench.configure(mf_writes(band) + [(model.REF_DELAY, delay - 1), (model.CONTROL, control(freeze=1, step=3))])
+    values = config_values(52)
+    values[model.CONTROL] = control(freeze=1, step=5)
+    values.update(dict(mf_writes(band)))
+    values[model.REF_DELAY] = delay - 1
+    def toggling():
+        return (1, 1, 0)[bench.now % 3]
+
+    for address, data in values.items():
+        bench.cycle(pipe_en=toggling(), access=write(address, data))
+        bench.cycle(pipe_en=toggling(), access=read(address))
+    for address in all_addresses():
+        bench.cycle(pipe_en=toggling(), access=read(address))
+    bench.run(12, pipe_en=0)
+
+    # Back to a working tile and adapting taps
+    bench.configure(tap_writes([0] * model.CENTRE_TAP + [model.UNIT_TAP] + [0] * model.CENTRE_TAP,
+                               [0] * model.EQ_TAPS)
+                    + [(model.CONTROL, control(step=2))])
+    bench.run(300)
+
+    # A tap write at an enabled edge where both parts update: the written part
+    # wins and the other part takes the update
+    target = model.CENTRE_TAP
+    for part in (0, 1):
+        address = model.EQ_TAP + 2 * target + part
+        written = 0x0123 if part == 0 else 0x3E00
+        bench.cycle(pipe_en=1, access=write(address, written))
+        bench.cycle(pipe_en=1)
+        before, updated = bench.tile.last_update
+        wrote = model.to_signed(written, 14)
+        now = (bench.tile.taps_i[target], bench.tile.taps_q[target])
+        other = 1 - part
+        assert now[part] == wrote
+        assert updated[part][target] not in (before[part][target], wrote)
+        assert now[other] == updated[other][target] != before[other][target]
+        bench.cycle(pipe_en=1, access=read(address))
+        bench.cycle(pipe_en=1, access=read(address ^ 1))
+        bench.run(40)
+
+    # A tap write at an edge that is not enabled
+    bench.cycle(pipe_en=1, access=write(model.EQ_TAP + 2, 0x0456))
+    bench.cycle(pipe_en=0)
+    assert bench.tile.last_update is None and bench.tile.taps_i[1] == 0x0456
+    bench.cycle(pipe_en=0, access=read(model.EQ_TAP + 2))
+    bench.cycle(pipe_en=1, access=read(model.EQ_TAP + 2))
+    bench.cycle(pipe_en=1, access=read(model.EQ_TAP + 2))
+    bench.run(60)
+
+    # Writes that act at once in traffic: reference delay and step
+    bench.access([write(model.REF_DELAY, delay + 2), write(model.CONTROL, control(step=7))], pipe_en=1)
+    bench.run(80)
+    bench.access([write(model.REF_DELAY, delay - 1), write(model.CONTROL, control(step=0))], pipe_en=1)
+    bench.run(40)
+    bench.access([write(model.CONTROL, control(freeze=1, step=0))], pipe_en=1)
+    bench.run(4)
+    bench.access([read(model.EQ_TAP + k) for k in range(2 * model.EQ_TAPS)], pipe_en=1)
+    bench.run(cycles - bench.now, pipe_en=0)
+    return TileCase("config", bench)
+
+
+def tile_reset():
+    band = 1
+    cycles = 3600
+    delay = 7
+    vectors, stream, _ = training_lane(band, cycles, 0x0F0F, 61, (0.08, 1.0, -0.08), 1, delay)
+    references = [int(stream[m]) for m in range(cycles)]
+    bench = TileBench(vectors, references)
+    setup = mf_writes(band) + [(model.REF_DELAY, delay - 1), (model.CONTROL, control(step=3))]
+
+    bench.reset(2)
+    bench.configure(setup)
+    bench.run(700)
+
+    # One cycle of reset in traffic, with accesses on both sides of its end
+    bench.cycle(pipe_en=1, access=write(model.CONTROL, control(step=6)))
+    bench.reset(1, pipe_en=1, settle=False)
+    bench.cycle(pipe_en=1, access=write(model.REF_DELAY, 0x15))
+    bench.cycle(pipe_en=1, access=read(model.CONTROL))
+    bench.cycle(pipe_en=1, access=read(model.REF_DELAY))
+    bench.run(20)
+    bench.configure(setup, pipe_en=1)
+    bench.run(500)
+
+    # Sixteen cycles of reset in traffic, a read in flight at its start
+    bench.access([read(model.EQ_TAP + 2 * model.CENTRE_TAP)], pipe_en=1)
+    bench.reset(16, pipe_en=1, settle=False)
+    bench.cycle(pipe_en=1, access=read(model.EQ_TAP + 2 * model.CENTRE_TAP))
+    bench.cycle(pipe_en=1, access=read(model.CONTROL))
+    bench.run(12)
+    bench.configure(setup)
+    bench.run(500)
+
+    # Reset with pipe_en held low, traffic resuming later
+    bench.run(10, pipe_en=0)
+    bench.cycle(pipe_en=0, access=write(model.EQ_TAP, 0x0777))
+    bench.reset(16, pipe_en=0, settle=False)
+    bench.cycle(pipe_en=0, access=read(model.EQ_TAP))
+    bench.cycle(pipe_en=0, access=read(model.CONTROL))
+    bench.configure(setup)
+    bench.run(30, pipe_en=0)
+    bench.run(400)
+
+    # A short reset during a stall pattern
+    for _ in range(20):
+        bench.run(1)
+        bench.run(1, pipe_en=0)
+    bench.reset(3, pipe_en=1, settle=False)
+    bench.cycle(pipe_en=0, access=read(model.PARAMS))
+    bench.cycle(pipe_en=1, access=read(model.PARAMS))
+    bench.configure(setup, pipe_en=1)
+    bench.run(cycles - bench.now - 10)
+    bench.run(10, pipe_en=0)
+    return TileCase("reset", bench)
+
+
+def constant(value):
+    return (value,) * model.SAMPLES
+
+
+def tile_saturation():
+    bench = TileBench()
+    bench.reset(2)
+
+    def filters(taps_i, taps_q):
+        bench.configure([(model.MF_TAP_I + k, v & MASK16) for k, v in enumerate(taps_i)]
+                        + [(model.MF_TAP_Q + k, v & MASK16) for k, v in enumerate(taps_q)])
+
+    def hold(value, cycles, ref=0, pipe_en=1):
+        for _ in range(cycles):
+            bench.cycle(pipe_en=pipe_en, samples=constant(value), ref=ref)
+
+    # Filter outputs through a unit centre tap, errors against the decisions
+    bench.configure([(model.CONTROL, control(freeze=1, decision=1))])
+    filters([31] * 16, [-32] * 16)
+    hold(-32, 16)
+    hold(31, 16)
+    hold(0, 4)
+    cases = [
+        ([-32] * 7 + [-31] + [0] * 8, [1] + [0] * 15, -32),    # 8160 gives 127, -32 gives 0
+        ([-32] * 7 + [-30] + [0] * 8, [0] * 15 + [-1], -32),   # 8128 gives 127, 32 gives 1
+        ([-32] * 7 + [-28] + [0] * 8, [-2] * 16, -32),         # 8064 gives 126, 1024 gives 16
+        ([-31, -2] + [0] * 14, [-16, -16] + [0] * 14, 1),      # -33 gives -1, -32 gives 0
+        ([31] * 16, [-31] * 16, 31),                            # 15376 and -15376
+        ([-17] * 16, [17] * 16, 31),                            # -8432 and 8432
+        ([-16] * 16, [16] * 16, 17),                            # -4352 gives -68, 4352 gives 68
+    ]
+    for taps_i, taps_q, value in cases:
+        filters(taps_i, taps_q)
+        hold(value, 14)
+        hold(0, 2, pipe_en=0)
+
+    # Equalizer corner cases: every product rounded on its own
+    filters([2] * 16, [2] * 16)
+    bench.configure(tap_writes([1024] * model.EQ_TAPS, [-1024] * model.EQ_TAPS))
+    hold(2, 14)
+    filters([31] * 16, [31] * 16)
+    corner_i = [-8192, 8191] + [0] * (model.EQ_TAPS - 2)
+    corner_q = [8191, -8000] + [0] * (model.EQ_TAPS - 2)
+    bench.configure(tap_writes(corner_i, corner_q))
+    hold(-32, 14)
+    bench.configure(tap_writes([-8192] * model.EQ_TAPS, [8191] * model.EQ_TAPS))
+    hold(-32, 14)
+    bench.configure(tap_writes([8191] * model.EQ_TAPS, [-8192] * model.EQ_TAPS))
+    hold(-32, 14)
+    hold(31, 14)
+    bench.access([read(model.EQ_TAP + k) for k in range(2 * model.EQ_TAPS)])
+
+    # Taps driven into both limits by the reference and held there
+    filters([18] * 16, [0] * 16)
+    bench.configure(tap_writes([0] * model.EQ_TAPS, [0] * model.EQ_TAPS))
+    bench.configure([(model.CONTROL, control(step=0))])
+    toward_high = model.symbol_code(3, -3)
+    toward_low = model.symbol_code(-3, 3)
+    for _ in range(14):
+        hold(2, 95, ref=toward_high)
+        bench.access([read(model.EQ_TAP), read(model.EQ_TAP + 1)], pipe_en=1)
+    assert all(v == 8191 for v in bench.tile.taps_i) and all(v == -8192 for v in bench.tile.taps_q)
+    for _ in range(20):
+        hold(2, 95, ref=toward_low)
+        bench.access([read(model.EQ_TAP + 2), read(model.EQ_TAP + 3)], pipe_en=1)
+    assert all(v == -8192 for v in bench.tile.taps_i) and all(v == 8191 for v in bench.tile.taps_q)
+
+    # Step 7: negative samples move the taps by one, positive ones not at all
+    bench.configure([(model.CONTROL, control(step=7))])
+    hold(-2, 60, ref=toward_high)
+    hold(-2, 60, ref=toward_low)
+    hold(2, 60, ref=toward_low)
+    bench.access([read(model.EQ_TAP + k) for k in range(2 * model.EQ_TAPS)])
+    bench.configure([(model.CONTROL, control(freeze=1, decision=1))])
+    hold(0, 20, pipe_en=0)
+    return TileCase("saturation", bench)
+
+
+def tile_random():
+    rng = np.random.RandomState(71)
+    cycles = 6000
+    band = 2
+    vectors, stream, _ = training_lane(band, cycles, 0x7ACE, 81, (0.05, 1.0, -0.1), 1, 6)
+    bench = TileBench()
+    bench.reset(1 + rng.randint(4))
+    addresses = all_addresses()
+    mode = 0
+    while bench.now < cycles - 40:
+        if rng.rand() < 0.01:
+            mode = rng.randint(3)
+        density = (0.95, 0.5, 0.15)[mode]
+        pipe_en = int(rng.rand() < density)
+        rst_n = 0 if rng.rand() < 0.003 else 1
+        if rst_n == 0:
+            bench.reset(1 + rng.randint(20), pipe_en=pipe_en, settle=False)
+            continue
+        if rng.rand() < 0.25:
+            samples = tuple(int(v) for v in rng.randint(-32, 32, model.SAMPLES))
+        else:
+            samples = vectors[bench.now]
+        ref = int(rng.randint(16)) if rng.rand() < 0.5 else int(stream[bench.now])
+        access = None
+        if rng.rand() < 0.2:
+            address = int(addresses[rng.randint(len(addresses))])
+            if rng.rand() < 0.5:
+                data = int(rng.randint(1 << 16))
+                if address == model.CONTROL and rng.rand() < 0.7:
+                    data &= ~1
+                access = write(address, data)
+            else:
+                access = read(address)
+        bench.cycle(pipe_en=pipe_en, access=access, samples=samples, ref=ref)
+    bench.run(cycles - bench.now, pipe_en=0)
+    return TileCase("random", bench)
+
+
+# Top cases
+
+class TopCase:
+    def __init__(self, name):
+        self.name = name
+        self.top = model.Top()
+        self.config = []
+        self.stim = []
+        self.gaps = []
+        self.pending_gaps = {}
+
+    def configure(self, target, address, data):
+        self.config.append((target, address, data & MASK16))
+        self.top.write(target, address, data & MASK16)
+
+    def configure_tile(self, tile, writes):
+        for address, data in writes:
+            self.configure(tile, address, data)
+
+    def gap_write(self, target, address, data):
+        # The ring write lands somewhere in the gap. We apply it half way, after
+        # the last enabled edge and well before the gap ends.
+        cycle = len(self.stim)
+        self.gaps.append((cycle, target, address, data & MASK16))
+        self.pending_gaps[cycle + 128] = (target, address, data & MASK16)
+
+    def step(self, valid, lanes):
+        cycle = len(self.stim)
+        if cycle in self.pending_gaps:
+            assert not any(line[0] for line in self.stim[-127:]) and not valid
+            self.top.write(*self.pending_gaps.pop(cycle))
+        self.stim.append((valid, lanes))
+        self.top.step(valid, lanes)
+
+    def finish(self):
+        assert not self.pending_gaps
+        for first, *_ in self.gaps:
+            run = self.stim[first:first + 256]
+            assert len(run) == 256 and not any(valid for valid, _ in run)
+        count = len(self.top.decisions)
+        for _ in range(64):
+            self.top.step(0, [model.ZERO_VECTOR] * model.LANES)
+        assert len(self.top.decisions) == count
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        decisions = self.top.decisions
+        gaps = self.gaps or [(0, 0, 0, 0)]
+        (folder / "length.hex").write_text(
+            "".join(f"{v:08x}\n" for v in (len(self.config), len(self.stim), len(self.gaps), len(decisions))))
+        (folder / "config.hex").write_text(
+            "".join(f"{t << 24 | a << 16 | d:07x}\n" for t, a, d in self.config))
+        lines = []
+        for valid, lanes in self.stim:
+            word = valid << 192
+            for lane, samples in enumerate(lanes):
+                word |= model.pack_vector(samples) << (48 * lane)
+            lines.append(f"{word:049x}\n")
+        (folder / "stim.hex").write_text("".join(lines))
+        (folder / "gaps.hex").write_text(
+            "".join(f"{c << 28 | t << 24 | a << 16 | d:012x}\n" for c, t, a, d in gaps))
+        (folder / "decisions.hex").write_text("".join(f"{d:012x}\n" for d in decisions))
+        (folder / "mse.hex").write_text(
+            "".join(f"{c << 32 | h << 16 | l:012x}\n" for c, h, l in self.top.mse_words()))
+
+
+EQUAL_LEVEL = 0.56 * FULL_LEVEL
+TOP_LINES = [
+    ((-0.10, 1.0, 0.10), 1, 1.00),
+    ((0.12, 1.0, -0.12), 1, 0.97),
+    ((-0.06, 1.0, 0.14, -0.04), 1, 1.02),
+    ((0.08, 1.0, -0.10, 0.04), 1, 0.99),
+]
+
+
+def top_filters(case):
+    # Band 1's taps go to every tile at once, the other bands tile by tile
+    for address, data in mf_writes(1):
+        case.configure(model.BROADCAST_TARGET, address, data)
+    for lane in range(model.LANES):
+        for band in (0, 2):
+            case.configure_tile(model.BANDS * lane + band, mf_writes(band))
+
+
+def top_delays(lane):
+    return [(3, 7, 12)[band] + lane + 1 for band in range(model.BANDS)]
+
+
+def top_workload():
+    case = TopCase("workload")
+    cycles = 1640
+    lanes = []
+    for lane, (line, line_delay, gain) in enumerate(TOP_LINES):
+        delays = top_delays(lane)
+        channel = Lane([EQUAL_LEVEL] * model.BANDS, delays, line, line_delay, gain, seed=200 + lane)
+        streams = [SymbolStream.random(300 + 3 * lane + b, -64, cycles + 128) for b in range(model.BANDS)]
+        lanes.append((channel.vectors(streams, cycles), streams, channel))
+
+    case.configure(model.TOP_TARGET, model.PRBS_CONTROL, 3)
+    case.configure(model.TOP_TARGET, model.PRBS_STATE, 0x0001)
+    case.configure(model.TOP_TARGET, model.MSE_WINDOW, 9)
+    top_filters(case)
+    for lane, (line, line_delay, gain) in enumerate(TOP_LINES):
+        delays = top_delays(lane)
+        training_stream = SymbolStream.prbs(0x4321, -64, 6200)
+        channel = Lane([EQUAL_LEVEL] * model.BANDS, delays, line, line_delay, gain, seed=400 + lane)
+        training_vectors = channel.vectors([training_stream] * model.BANDS, 6000)
+        for band in range(model.BANDS):
+            taps_i, taps_q = trained_taps(band, training_vectors, training_stream, delays[band], 6000, step=2)
+            case.configure_tile(model.BANDS * lane + band, tap_writes(taps_i, taps_q, skip_reset=True))
+    case.configure(model.BROADCAST_TARGET, model.CONTROL, control(decision=1, step=4))
+
+    for n in range(cycles):
+        valid = int(8 <= n < cycles - 16)
+        case.step(valid, [lanes[lane][0][n] for lane in range(model.LANES)])
+    case.finish()
+
+    errors = 0
+    valid_cycles = [n for n, (valid, _) in enumerate(case.stim) if valid]
+    for decision, n in zip(case.top.decisions, valid_cycles):
+        for lane in range(model.LANES):
+            for band in range(model.BANDS):
+                tile = model.BANDS * lane + band
+                sent = lanes[lane][1][band][n - top_delays(lane)[band]]
+                errors += int((decision >> (4 * tile) & 15) != sent)
+    rms = max(channel.rms for _, _, channel in lanes)
+    case.note = f"symbol errors {errors}/{12 * len(case.top.decisions)}, converter rms up to {rms:.1f}"
+    return case
+
+
+def top_train():
+    case = TopCase("train")
+    cycles = 3900
+    first_valid = 10
+    far_state = 0x6D2B
+    stream = SymbolStream.prbs(far_state, -64, cycles + 128)
+    lanes = []
+    for lane, (line, line_delay, gain) in enumerate(TOP_LINES):
+        channel = Lane([EQUAL_LEVEL] * model.BANDS, top_delays(lane), line, line_delay, gain, seed=500 + lane)
+        lanes.append((channel.vectors([stream] * model.BANDS, cycles), channel))
+
+    # The generator's first symbol must be the far end's symbol first_valid + 1
+    load, _ = model.prbs_advance(far_state, 4 * (first_valid + 1 + 64))
+    case.configure(model.TOP_TARGET, model.PRBS_CONTROL, 3)
+    case.configure(model.TOP_TARGET, model.PRBS_STATE, load)
+    case.configure(model.TOP_TARGET, model.MSE_WINDOW, 8)
+    top_filters(case)
+    for lane in range(model.LANES):
+        for band in range(model.BANDS):
+            case.configure(model.BANDS * lane + band, model.REF_DELAY, top_delays(lane)[band] - 1)
+    case.configure(model.BROADCAST_TARGET, model.CONTROL, control(step=2))
+
+    # Valid pattern: training with gaps of one and of many cycles, a long gap
+    # for the switch to decisions, then decision-directed traffic
+    pattern = [0] * first_valid
+    pattern += [1] * 900
+    for _ in range(6):
+        pattern += [0] + [1] * 70
+    pattern += [0] * 45 + [1] * 300
+    pattern += [0, 1] * 30
+    pattern += [0] * 3 + [1] * 400
+    switch = len(pattern)
+    pattern += [0] * 300
+    pattern += [1] * (cycles - len(pattern) - 12) + [0] * 12
+
+    for n, valid in enumerate(pattern):
+        if n == switch:
+            case.gap_write(model.BROADCAST_TARGET, model.CONTROL, control(decision=1, step=4))
+        case.step(valid, [lanes[lane][0][n] for lane in range(model.LANES)])
+    case.finish()
+
+    valid_cycles = [n for n, valid in enumerate(pattern) if valid]
+    errors = 0
+    counted = 0
+    for decision, n in zip(case.top.decisions, valid_cycles):
+        if n < switch + 300:
+            continue
+        counted += 12
+        for lane in range(model.LANES):
+            for band in range(model.BANDS):
+                tile = model.BANDS * lane + band
+                errors += int((decision >> (4 * tile) & 15) != stream[n - top_delays(lane)[band]])
+    mse = case.top.mse_words()
+    window = 1 << 8
+    figures = [10 * np.log10((high << 16 | low) / window / 32 ** 2) for _, high, low in mse]
+    rms = max(channel.rms for _, channel in lanes)
+    case.note = (f"last window MSE {min(figures):.1f} to {max(figures):.1f} dB, "
+                 f"decision-directed symbol errors {errors}/{counted}, converter rms up to {rms:.1f}")
+    return case
+
+
+TILE_CASES = [tile_workload, tile_train, tile_stalls, tile_config, tile_reset, tile_saturation, tile_random]
+TOP_CASES = [top_workload, top_train]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    args = parser.parse_args()
+    for make in TILE_CASES:
+        case = make()
+        case.write(args.out / f"tile_{case.name}")
+        print(f"tile_{case.name}: {len(case.bench.lines)} cycles, {case.bench.decisions()} decisions"
+              + (f", {case.note}" if case.note else ""))
+    for make in TOP_CASES:
+        case = make()
+        case.write(args.out / f"top_{case.name}")
+        print(f"top_{case.name}: {len(case.stim)} stim cycles, {len(case.config)} configuration writes, "
+              f"{len(case.top.decisions)} decisions, {case.note}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Self-test of the bit-exact model against the worked examples of the specification."""
+
+import sys
+
+import caprx_model as model
+
+failures = []
+count = 0
+
+
+def check(name, got, want):
+    global count
+    count += 1
+    if got != want:
+        failures.append(f"{name}: got {got!r}, want {want!r}")
+
+
+# Filter output rounding and saturation
+check("filter sum -33", model.filter_output(-33), -1)
+check("filter sum -32", model.filter_output(-32), 0)
+check("filter sum 8160", model.filter_output(8160), 127)
+check("filter sum -8256", model.filter_output(-8256), -128)
+
+# Each product is rounded on its own
+check("u = 1+1j, w = 1024-1024j", model.equalizer_output((1,), (1,), (1024,), (-1024,)), (0, 0))
+check("u = -128-128j, w = -8192+8191j", model.equalizer_output((-128,), (-128,), (-8192,), (8191,)), (512, 0))
+
+# Slicer and symbol code
+check("slicer", [model.slice_level(v) for v in (-65, -64, -1, 0, 63, 64)], [-3, -1, -1, 1, 1, 3])
+check("code of +3-1j", model.symbol_code(3, -1), 0b1001)
+
+# Tap update: sgn(0) = +1, and the shift falls on the sample before the sign
+tile = model.Tile()
+tile.step_shift = 4
+tile.update_taps(0, 0, ((16,) * model.EQ_TAPS, (0,) * model.EQ_TAPS))
+check("sgn(0) real part", tile.taps_i[model.CENTRE_TAP], model.UNIT_TAP - 1)
+check("sgn(0) imaginary part", tile.taps_q[model.CENTRE_TAP], -1)
+tile = model.Tile()
+tile.step_shift = 7
+tile.update_taps(5, -5, ((-1,) * model.EQ_TAPS, (1,) * model.EQ_TAPS))
+check("step 7, u = -1+1j, real part", tile.taps_i[0], 1)
+check("step 7, u = -1+1j, imaginary part", tile.taps_q[0], -1)
+tile.taps_i[0] = 8191
+tile.update_taps(-5, -5, ((64,) * model.EQ_TAPS, (0,) * model.EQ_TAPS))
+check("tap saturates at 8191", tile.taps_i[0], 8191)
+
+# PRBS-15 from state 1, worked by hand from b(n) = b(n-14) xor b(n-15)
+state, symbols = model.prbs_symbols(1, 12)
+check("first PRBS symbols", symbols, [0, 0, 0, 6, 0, 0, 1, 4, 0, 0, 7, 8])
+check("PRBS state after 12 symbols", state, 0x0078)
+
+# Tile registers: reset values, sign extension, unmapped addresses, timing
+inputs = [model.TileInput(rst_n=0), model.TileInput()]
+inputs += [model.TileInput(cfg_sel=1, cfg_addr=a) for a in (model.CONTROL, model.PARAMS, 0x80)]
+inputs += [model.TileInput(cfg_sel=1, cfg_we=1, cfg_addr=model.MF_TAP_Q + 3, cfg_wdata=0x0020),
+           model.TileInput(cfg_sel=1, cfg_addr=model.MF_TAP_Q + 3),
+           model.TileInput(), model.TileInput()]
+_, words = model.run_tile(inputs)
+reads = [word & 0xFFFF for word in words]
+check("unchecked before reset", words[0] >> 38 & 1, 0)
+check("checked from the reset edge", words[1] >> 38 & 1, 1)
+check("read data after edge n+2", reads[3:6], [model.CONTROL_RESET, model.EQ_TAPS, 0])
+check("write then read in the next cycle", reads[7], 0xFFE0)
+
+# Tile latency: first dec_valid 9 enabled edges after S0
+inputs = [model.TileInput(rst_n=0), model.TileInput()] + [model.TileInput(pipe_en=1) for _ in range(12)]
+_, words = model.run_tile(inputs)
+check("first dec_valid", [n for n, w in enumerate(words) if w >> 39], [11, 12, 13])
+
+# Top: latency from adc_data to dec_data, and the reference that meets a vector
+top = model.Top()
+top.write(model.TOP_TARGET, model.PRBS_CONTROL, 3)
+top.write(model.TOP_TARGET, model.PRBS_STATE, 1)
+ref_delay = 6
+top.write(5, model.REF_DELAY, ref_delay)
+references = []
+first_decision = None
+met = {}
+for n in range(40):
+    references.append(top.ref_sym)
+    top.step(int(n >= 3), [model.ZERO_VECTOR] * model.LANES)
+    if top.dec_valid and first_decision is None:
+        first_decision = n
+    # The vector of cycle c enters S0 at edge c+2, the edge that ends step c+1
+    if n >= 1:
+        met[n - 1] = top.tiles[5].s0[1]
+check("first dec_valid after edge n+12", first_decision + 1, 3 + 12)
+check("reference of the vector of cycle c", [met[c] for c in range(ref_delay, 30)],
+      [references[c - ref_delay] for c in range(ref_delay, 30)])
+check("first generator symbol", references[5:9], [0, 0, 0, 6])
+
+if failures:
+    for failure in failures:
+        print("FAIL", failure)
+    print(f"model self-test: {len(failures)} of {count} checks failed")
+    sys.exit(1)
+print(f"model self-test: {count} checks passed")

@@ -1,0 +1,22 @@
+# Band tile: sign-off configuration of the implementation
+include = "signoff/caprx_tile.limits.toml"
+design = "designs/caprx_tile.json"
+
+[files]
+synth = "build/caprx_tile/results/asap7/caprx_tile/base/1_synth.v"
+odb = "build/caprx_tile/results/asap7/caprx_tile/base/6_final.odb"
+gds = "build/caprx_tile/results/asap7/caprx_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/caprx_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/caprx_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
