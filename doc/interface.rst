@@ -240,7 +240,8 @@ Tile registers
 
 Addresses are 8 bits and data 16 bits. A read of an address that is not listed
 returns 0, and a write to it has no effect. Signed fields read back sign
-extended to 16 bits, and only their listed bits are written.
+extended to 16 bits, other bits that are not listed read 0, and only the
+listed bits are written. Reset clears ``cfg_rdata`` to 0.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +306,10 @@ at 1) is captured at edge n+1. A write updates its register at edge n+2. A
 read loads ``cfg_rdata`` at edge n+2 with the register's value before that
 edge, and ``cfg_rdata`` then holds until the next read. Accesses may come in
 every cycle. They complete whatever ``pipe_en`` does, so an access during a
-stall is never lost.
+stall is never lost. An access is lost while the tile is in reset, and that
+includes the cycle in which ``rst_n`` first returns to 1, because the reset
+boundary register still holds the reset at the edge that would capture it.
+The tile takes accesses from the second cycle with ``rst_n`` at 1.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

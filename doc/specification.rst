@@ -36,7 +36,7 @@ p = 8c+7.
      - exact, 16 products of 12 bits
    * - filter output z
      - 8-bit signed
-     - sat8((s + 32) >> 6)
+     - sat8((s + 8) >> 4)
    * - equalizer tap w
      - 14-bit signed, Q2.12
      - saturated to [-8192, 8191] after each update
@@ -58,8 +58,11 @@ p = 8c+7.
 
 Here ``>>`` is an arithmetic shift (floor), ``sat8`` clips to [-128, 127], and
 the rounding of the filter output and of each product is half up. As an
-example, a filter sum of -33 gives (-33 + 32) >> 6 = -1, and a sum of 8160
-gives 128, which saturates to 127.
+example, a filter sum of -9 gives (-9 + 8) >> 4 = -1, and a sum of 2040
+gives 128, which saturates to 127. The shift of 4 leaves a band's filter
+output near the slicer's levels when three equal bands share the converter's
+6 bits (about 13 LSB rms). A shift of 6 left a band about 12 dB short, beyond
+what taps of at most 2.0 can make up.
 
 Tile function
 -------------
@@ -74,8 +77,8 @@ The in-phase and quadrature filters of the Hilbert pair have 16 taps each,
 
 and s_Q alike. The point p = 8c+3 needs samples from cycles c-2, c-1 and c,
 so the tile keeps the two vectors before the current one. The two complex
-outputs of cycle c are z(8c+3) and z(8c+7), each with z_I = sat8((s_I + 32)
->> 6) and z_Q likewise.
+outputs of cycle c are z(8c+3) and z(8c+7), each with z_I = sat8((s_I + 8)
+>> 4) and z_Q likewise.
 
 Equalizer
 ~~~~~~~~~

@@ -1,8 +1,9 @@
 // Almandine-CAPRX shared sizes and formats
 package caprx_pkg;
 
-  // Equalizer length, set from the first synthesis (3 to 7 accepted)
-  localparam int EQ_TAPS = 5;
+  // Equalizer length, set from the first synthesis (3 to 7 accepted): 3 gave
+  // the synthesized tile count nearest the planned 26,000 cells
+  localparam int EQ_TAPS = 3;
 
   // Sample vector
   localparam int LANES = 4;
@@ -17,7 +18,7 @@ package caprx_pkg;
   localparam int MF_TAP_BITS = 6;
   localparam int MF_SUM_BITS = 16;
   localparam int MF_OUT_BITS = 8;
-  localparam int MF_SHIFT = 6;
+  localparam int MF_SHIFT = 4;
 
   // Equalizer
   localparam int EQ_TAP_BITS = 14;

@@ -20,3 +20,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# Port budgets of the tile, derived from the top's in the specification
+[[timing.port]]
+name = "pipe_en"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [-0.07, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

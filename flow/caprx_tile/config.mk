@@ -1,0 +1,52 @@
+# Band tile caprx_tile on ASAP7, settings for OpenROAD-flow-scripts
+
+# level.mk passes VERILOG_FILES, NUM_CORES and DONT_USE_CELLS on the command
+# line, because the platform overwrites DONT_USE_CELLS. It reruns a stage
+# when that stage's section below changes.
+
+TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TILE_ROOT := $(abspath $(TILE_FLOW_DIR)/../..)
+
+export DESIGN_NAME = caprx_tile
+export DESIGN_NICKNAME = caprx_tile
+export PLATFORM = asap7
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TILE_ROOT)/constraints/caprx_tile/flow.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# Floorplan
+export CORE_UTILIZATION = 58
+# Height over width of the planned 98 x 72 um outline
+export CORE_ASPECT_RATIO = 0.735
+export CORE_MARGIN = 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/timing_repair.tcl
+# Legalization took 6 ps from a repair to zero slack, so setup is repaired to 10 ps.
+export TILE_SETUP_MARGIN = 10
+export TILE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Views
+export ABSTRACT_SOURCE = 3_place
