@@ -1,7 +1,7 @@
 // T/2-spaced complex equalizer, E0 to E3. E0 shifts the two new filter outputs
-// into a window line that is eight entries longer than the window, so the window
-// of each symbol is still in the line, at entry 8, when its error reaches the
-// taps four enabled edges later. E1 keeps each real product as the upper ten
+// into a window line that is eight entries longer than the window, so the
+// window of each symbol has moved to entry 8 and up, and is still there, when
+// its error updates the taps. E1 keeps each real product as the upper ten
 // bits of a sum and carry pair plus the carry out of the twelve fraction bits,
 // E2 completes and rounds each product and E3 adds the tap terms.
 module caprx_tile_equalizer

@@ -21,6 +21,8 @@ module caprx_tile_slicer
 
   localparam int TAG_BITS = 3;
   localparam int RESULT_BITS = 4 + 2 * ERROR_PORT_BITS;
+  localparam logic signed [EQ_OUT_BITS-1:0] UPPER = EQ_OUT_BITS'(SLICE_THRESHOLD);
+  localparam logic signed [EQ_OUT_BITS-1:0] LOWER = EQ_OUT_BITS'(-SLICE_THRESHOLD);
 
   logic pipe_gate_enable;
 
@@ -43,7 +45,7 @@ module caprx_tile_slicer
     // Gray code: 00 below -64, 01 up to -1, 11 up to 63, 10 from 64
     assign level = signed'(equalized[part]);
     assign code[part][1] = (level >= 0);
-    assign code[part][0] = (level >= -SLICE_THRESHOLD) && (level < SLICE_THRESHOLD);
+    assign code[part][0] = (level >= LOWER) && (level < UPPER);
     assign target_code[part] = decision ? code[part] : reference[2*part +: 2];
     assign magnitude = target_code[part][0] ? ERROR_BITS'(LEVEL_UNIT) : ERROR_BITS'(3 * LEVEL_UNIT);
     assign target[part] = target_code[part][1] ? magnitude : -magnitude;
