@@ -59,10 +59,14 @@ p = 8c+7.
 Here ``>>`` is an arithmetic shift (floor), ``sat8`` clips to [-128, 127], and
 the rounding of the filter output and of each product is half up. As an
 example, a filter sum of -9 gives (-9 + 8) >> 4 = -1, and a sum of 2040
-gives 128, which saturates to 127. The shift of 4 leaves a band's filter
+gives 128, which saturates to 127. The shift of 4 brings a band's filter
 output near the slicer's levels when three equal bands share the converter's
-6 bits (about 13 LSB rms). A shift of 6 left a band about 12 dB short, beyond
-what taps of at most 2.0 can make up.
+6 bits at about 8 LSB rms, with the centre tap near 1.3 per part. A shift of
+6 left a band about 12 dB short, beyond what taps of at most 2.0 can make up.
+Note that the converter's loading, not the equalizer, limits the error rate:
+three bands add up to nearly Gaussian peaks, and at 13 LSB rms about 2% of
+the samples clip and about 1% of the symbols are lost whatever the taps do.
+The model's cases run at about 7.8 LSB rms, where no sample clips.
 
 Tile function
 -------------

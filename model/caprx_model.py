@@ -23,6 +23,7 @@ def read_package_parameter(name, path=PACKAGE):
 
 EQ_TAPS = read_package_parameter("EQ_TAPS")
 CENTRE_TAP = (EQ_TAPS - 1) // 2
+MF_SHIFT = read_package_parameter("MF_SHIFT")
 
 LANES = 4
 BANDS = 3
@@ -77,7 +78,7 @@ def sat14(value):
 
 
 def filter_output(total):
-    return sat8((total + 32) >> 6)
+    return sat8((total + (1 << (MF_SHIFT - 1))) >> MF_SHIFT)
 
 
 def rounded_product(sample, tap):

@@ -27,14 +27,16 @@ CARRIERS = (0.10, 0.25, 0.40)
 TRANSMIT_TAPS = 40
 ROTATION = np.exp(-1j * np.pi / 4)
 
-# A band at FULL_LEVEL has a symbol unit of 820 in the filter sum, 12.8 at the
-# filter output, and needs a centre tap near 1.77 + 1.77j to reach the
-# slicer's unit of 32. Three bands at that level would need a converter rms
-# near 22, far beyond the 6-bit range. So the tile cases carry the band under
-# test at 0.8 of it and the other two 10.5 dB lower, and the top cases carry
-# all bands at 0.56 of it, where the taps run into their limits and some
-# decisions are wrong.
-FULL_LEVEL = 820.0
+# Every lane carries its three bands at BAND_LEVEL, the symbol unit in the
+# filter sum. That is 17.5 at the filter output, so the equalizer needs a
+# centre tap near 1.3 + 1.3j to reach the slicer's unit of 32, and the three
+# bands together give a converter rms near 7.8. We keep the converter that
+# low on purpose. The sum of three bands has nearly Gaussian peaks, and every
+# clipped peak can cost a symbol: at 13 LSB rms about 2% of the samples clip
+# and the symbol error rate is near 1% whatever the equalizer does, and even
+# at 8.4 LSB rms a few symbols in 10^5 are lost.
+BAND_LEVEL = 280.0
+LEVELS = (BAND_LEVEL,) * model.BANDS
 
 
 def receive_taps(carrier):
@@ -148,9 +150,11 @@ class Lane:
         return [tuple(int(v) for v in row) for row in quantized.reshape(cycles, model.SAMPLES)]
 
 
-def band_loading(band, level=0.8 * FULL_LEVEL, others=0.3):
-    # The other two bands 10.5 dB below the band under test
-    return tuple(level if b == band else others * level for b in range(model.BANDS))
+def lane_delays(band, delay):
+    # The far end trains every band with the same PRBS. Offsetting the bands
+    # by several symbols keeps the three copies from adding up in phase and
+    # clipping the converter.
+    return [delay + 5 * ((b - band) % model.BANDS) for b in range(model.BANDS)]
 
 
 # Register helpers
@@ -250,38 +254,39 @@ class TileBench:
         return len(self.valid)
 
 
-def symbol_errors(bench, stream, delay, first_cycle, last_cycle, valid_cycles):
-    """Count decisions that differ from the far-end symbols, for vectors taken in a cycle window."""
-    errors = 0
-    total = 0
-    for (cycle, sym, _, _), vector_cycle in zip(bench.valid, valid_cycles):
-        if first_cycle <= vector_cycle < last_cycle:
-            total += 1
-            errors += int(sym != stream[vector_cycle - delay])
-    return errors, total
-
-
 def vector_cycles(bench):
     """The cycle in which each decided vector was on smp_data, in decision order."""
     return [n for n, line in enumerate(bench.lines) if line.pipe_en and line.rst_n]
 
 
-def training_figures(bench, stream, delay, switch_cycle):
-    """MSE and symbol errors over vectors whose four predecessors came in the cycles just before.
+def clean_decisions(valid_cycles):
+    """Indices of the decisions whose vector and its four predecessors came in consecutive cycles.
 
     After a stall the history and the window join vectors that were not
     adjacent on the line, so the next few outputs are filtered badly whatever
     the taps are. We leave those out of the figures.
     """
+    return [index for index, n in enumerate(valid_cycles)
+            if index >= 4 and all(valid_cycles[index - k] == n - k for k in range(1, 5))]
+
+
+def clean_rows(bench):
     taken = vector_cycles(bench)
-    rows = []
-    for index, ((cycle, sym, err_i, err_q), vector) in enumerate(zip(bench.valid, taken)):
-        if index >= 4 and all(taken[index - k] == vector - k for k in range(1, 5)):
-            rows.append((cycle, vector, sym, (err_i, err_q)))
+    return [(bench.valid[index][0], taken[index], bench.valid[index][1], bench.valid[index][2:])
+            for index in clean_decisions(taken) if index < len(bench.valid)]
+
+
+def symbol_errors(rows, stream, delay):
+    return sum(int(sym != stream[vector - delay]) for _, vector, sym, _ in rows)
+
+
+def training_figures(bench, stream, delay, switch_cycle):
+    """MSE at the start, at the end of training and decision-directed, and the decision-directed symbol errors."""
+    rows = clean_rows(bench)
     before = [e for _, _, _, e in rows[:256]]
     training = [e for cycle, _, _, e in rows if cycle < switch_cycle][-512:]
-    directed = [(cycle, vector, sym, e) for cycle, vector, sym, e in rows if cycle > switch_cycle + 16]
-    errors = sum(int(sym != stream[vector - delay]) for _, vector, sym, _ in directed)
+    directed = [row for row in rows if row[0] > switch_cycle + 16]
+    errors = symbol_errors(directed, stream, delay)
     return (mse_db(before), mse_db(training), mse_db([e for *_, e in directed]), errors, len(directed))
 
 
@@ -305,8 +310,7 @@ def prbs_references(state, count):
 
 def training_lane(band, cycles, state, seed, line, line_delay, delay):
     stream = SymbolStream.prbs(state, -64, cycles + 128)
-    delays = [delay] * model.BANDS
-    lane = Lane(band_loading(band), delays, line, line_delay, seed=seed)
+    lane = Lane(LEVELS, lane_delays(band, delay), line, line_delay, seed=seed)
     streams = [stream] * model.BANDS
     return lane.vectors(streams, cycles), stream, lane
 
@@ -329,7 +333,7 @@ def tile_workload():
     taps_i, taps_q = trained_taps(band, train_vectors, train_stream, delay, 6000)
 
     streams = [SymbolStream.random(100 + b, -64, cycles + 128) for b in range(model.BANDS)]
-    lane = Lane(band_loading(band), [delay] * model.BANDS, line, 1, seed=12)
+    lane = Lane(LEVELS, lane_delays(band, delay), line, 1, seed=12)
     vectors = lane.vectors(streams, cycles)
     references = prbs_references(0x0001, cycles)
 
@@ -341,9 +345,12 @@ def tile_workload():
     start = bench.now
     bench.run(2200)
     bench.run(cycles - bench.now, pipe_en=0)
-    errors, total = symbol_errors(bench, streams[band], delay, start, bench.now, vector_cycles(bench))
-    directed = mse_db([(e_i, e_q) for _, _, e_i, e_q in bench.valid])
-    note = f"decision-directed MSE {directed:.1f} dB, symbol errors {errors}/{total}, converter rms {lane.rms:.1f}"
+    rows = clean_rows(bench)
+    errors = symbol_errors(rows, streams[band], delay)
+    start = mse_db([e for *_, e in rows[:256]])
+    directed = mse_db([e for *_, e in rows])
+    note = (f"MSE {start:.1f} dB at start, {directed:.1f} dB decision-directed, "
+            f"symbol errors {errors}/{len(rows)}, converter rms {lane.rms:.1f}")
     return TileCase("workload", bench, note)
 
 
@@ -636,13 +643,14 @@ def tile_saturation():
     hold(31, 16)
     hold(0, 4)
     cases = [
-        ([-32] * 7 + [-31] + [0] * 8, [1] + [0] * 15, -32),    # 8160 gives 127, -32 gives 0
-        ([-32] * 7 + [-30] + [0] * 8, [0] * 15 + [-1], -32),   # 8128 gives 127, 32 gives 1
-        ([-32] * 7 + [-28] + [0] * 8, [-2] * 16, -32),         # 8064 gives 126, 1024 gives 16
-        ([-31, -2] + [0] * 14, [-16, -16] + [0] * 14, 1),      # -33 gives -1, -32 gives 0
-        ([31] * 16, [-31] * 16, 31),                            # 15376 and -15376
-        ([-17] * 16, [17] * 16, 31),                            # -8432 and 8432
-        ([-16] * 16, [16] * 16, 17),                            # -4352 gives -68, 4352 gives 68
+        ([-32] * 7 + [-31] + [0] * 8, [1] + [0] * 15, -8),          # 2040 gives 127, -8 gives 0
+        ([-32] * 7 + [-29] + [0] * 8, [0] * 15 + [-1], -8),         # 2024 gives 127, 8 gives 1
+        ([-32] * 7 + [-28] + [0] * 8, [-1] * 16, -8),               # 2016 gives 126, 128 gives 8
+        ([31] * 8 + [9] + [0] * 7, [31] * 8 + [11] + [0] * 7, -8),  # -2056 gives -128, -2072 gives -129
+        ([-5, -4] + [0] * 14, [-4, -4] + [0] * 14, 1),              # -9 gives -1, -8 gives 0
+        ([31] * 16, [-31] * 16, 31),                                # 15376 and -15376
+        ([-17] * 16, [17] * 16, 31),                                # -8432 and 8432
+        ([-4] * 16, [4] * 16, 17),                                  # -1088 gives -68, 1088 gives 68
     ]
     for taps_i, taps_q, value in cases:
         filters(taps_i, taps_q)
@@ -650,9 +658,9 @@ def tile_saturation():
         hold(0, 2, pipe_en=0)
 
     # Equalizer corner cases: every product rounded on its own
-    filters([2] * 16, [2] * 16)
+    filters([1] * 16, [1] * 16)
     bench.configure(tap_writes([1024] * model.EQ_TAPS, [-1024] * model.EQ_TAPS))
-    hold(2, 14)
+    hold(1, 14)
     filters([31] * 16, [31] * 16)
     corner_i = [-8192, 8191] + [0] * (model.EQ_TAPS - 2)
     corner_q = [8191, -8000] + [0] * (model.EQ_TAPS - 2)
@@ -665,26 +673,28 @@ def tile_saturation():
     hold(31, 14)
     bench.access([read(model.EQ_TAP + k) for k in range(2 * model.EQ_TAPS)])
 
-    # Taps driven into both limits by the reference and held there
-    filters([18] * 16, [0] * 16)
+    # Taps driven into both limits by the reference and held there. A filter
+    # output of 9 keeps the equalizer output below 96 even with every tap at
+    # its limit, so the error never changes sign.
+    filters([9] * 16, [0] * 16)
     bench.configure(tap_writes([0] * model.EQ_TAPS, [0] * model.EQ_TAPS))
     bench.configure([(model.CONTROL, control(step=0))])
     toward_high = model.symbol_code(3, -3)
     toward_low = model.symbol_code(-3, 3)
     for _ in range(14):
-        hold(2, 95, ref=toward_high)
+        hold(1, 95, ref=toward_high)
         bench.access([read(model.EQ_TAP), read(model.EQ_TAP + 1)], pipe_en=1)
     assert all(v == 8191 for v in bench.tile.taps_i) and all(v == -8192 for v in bench.tile.taps_q)
     for _ in range(20):
-        hold(2, 95, ref=toward_low)
+        hold(1, 95, ref=toward_low)
         bench.access([read(model.EQ_TAP + 2), read(model.EQ_TAP + 3)], pipe_en=1)
     assert all(v == -8192 for v in bench.tile.taps_i) and all(v == 8191 for v in bench.tile.taps_q)
 
     # Step 7: negative samples move the taps by one, positive ones not at all
     bench.configure([(model.CONTROL, control(step=7))])
-    hold(-2, 60, ref=toward_high)
-    hold(-2, 60, ref=toward_low)
-    hold(2, 60, ref=toward_low)
+    hold(-1, 60, ref=toward_high)
+    hold(-1, 60, ref=toward_low)
+    hold(1, 60, ref=toward_low)
     bench.access([read(model.EQ_TAP + k) for k in range(2 * model.EQ_TAPS)])
     bench.configure([(model.CONTROL, control(freeze=1, decision=1))])
     hold(0, 20, pipe_en=0)
@@ -739,6 +749,7 @@ class TopCase:
         self.stim = []
         self.gaps = []
         self.pending_gaps = {}
+        self.errors = [[] for _ in range(model.TILES)]
 
     def configure(self, target, address, data):
         self.config.append((target, address, data & MASK16))
@@ -762,6 +773,9 @@ class TopCase:
             self.top.write(*self.pending_gaps.pop(cycle))
         self.stim.append((valid, lanes))
         self.top.step(valid, lanes)
+        for tile, errors in zip(self.top.tiles, self.errors):
+            if tile.dec_valid:
+                errors.append((tile.err_i, tile.err_q))
 
     def finish(self):
         assert not self.pending_gaps
@@ -795,7 +809,6 @@ class TopCase:
             "".join(f"{c << 32 | h << 16 | l:012x}\n" for c, h, l in self.top.mse_words()))
 
 
-EQUAL_LEVEL = 0.56 * FULL_LEVEL
 TOP_LINES = [
     ((-0.10, 1.0, 0.10), 1, 1.00),
     ((0.12, 1.0, -0.12), 1, 0.97),
@@ -805,40 +818,88 @@ TOP_LINES = [
 
 
 def top_filters(case):
-    # Band 1's taps go to every tile at once, the other bands tile by tile
-    for address, data in mf_writes(1):
-        case.configure(model.BROADCAST_TARGET, address, data)
-    for lane in range(model.LANES):
-        for band in (0, 2):
-            case.configure_tile(model.BANDS * lane + band, mf_writes(band))
+    # Every lane has the same three filters. For each address we broadcast
+    # the value that leaves the fewest tiles to write one by one, or nothing
+    # where the reset value of 0 does better.
+    band_writes = [dict(mf_writes(band)) for band in range(model.BANDS)]
+    for address in band_writes[0]:
+        values = [writes[address] for writes in band_writes]
+        best = None
+        for shared in [None] + values:
+            differ = [band for band, value in enumerate(values) if value != (shared or 0)]
+            cost = (shared is not None) + model.LANES * len(differ)
+            if best is None or cost < best[0]:
+                best = (cost, shared, differ)
+        _, shared, differ = best
+        if shared is not None:
+            case.configure(model.BROADCAST_TARGET, address, shared)
+        for lane in range(model.LANES):
+            for band in differ:
+                case.configure(model.BANDS * lane + band, address, values[band])
 
 
 def top_delays(lane):
     return [(3, 7, 12)[band] + lane + 1 for band in range(model.BANDS)]
 
 
+def top_lane(lane, streams, cycles, seed):
+    line, line_delay, gain = TOP_LINES[lane]
+    channel = Lane(LEVELS, top_delays(lane), line, line_delay, gain, seed=seed)
+    return channel.vectors(streams, cycles), channel
+
+
+def top_figures(case, first, last):
+    """MSE range over the tiles, in dB, for clean vectors from stim cycle first to last - 1."""
+    valid_cycles = [n for n, (valid, _) in enumerate(case.stim) if valid]
+    taken = [index for index in clean_decisions(valid_cycles) if first <= valid_cycles[index] < last]
+    figures = [mse_db([errors[index] for index in taken if index < len(errors)][:512]) for errors in case.errors]
+    return min(figures), max(figures)
+
+
+def top_symbol_errors(case, sent, first):
+    """Decisions that differ from the far-end symbols, for clean vectors from stim cycle first on."""
+    valid_cycles = [n for n, (valid, _) in enumerate(case.stim) if valid]
+    errors = 0
+    counted = 0
+    for index in clean_decisions(valid_cycles):
+        n = valid_cycles[index]
+        if n < first or index >= len(case.top.decisions):
+            continue
+        decision = case.top.decisions[index]
+        counted += model.TILES
+        for lane in range(model.LANES):
+            for band in range(model.BANDS):
+                tile = model.BANDS * lane + band
+                errors += int((decision >> (4 * tile) & 15) != sent[lane][band][n - top_delays(lane)[band]])
+    return errors, counted
+
+
 def top_workload():
     case = TopCase("workload")
     cycles = 1640
     lanes = []
-    for lane, (line, line_delay, gain) in enumerate(TOP_LINES):
-        delays = top_delays(lane)
-        channel = Lane([EQUAL_LEVEL] * model.BANDS, delays, line, line_delay, gain, seed=200 + lane)
-        streams = [SymbolStream.random(300 + 3 * lane + b, -64, cycles + 128) for b in range(model.BANDS)]
-        lanes.append((channel.vectors(streams, cycles), streams, channel))
+    streams = []
+    for lane in range(model.LANES):
+        lane_streams = [SymbolStream.random(300 + 3 * lane + b, -64, cycles + 128) for b in range(model.BANDS)]
+        streams.append(lane_streams)
+        lanes.append(top_lane(lane, lane_streams, cycles, 200 + lane))
 
     case.configure(model.TOP_TARGET, model.PRBS_CONTROL, 3)
-    case.configure(model.TOP_TARGET, model.PRBS_STATE, 0x0001)
     case.configure(model.TOP_TARGET, model.MSE_WINDOW, 9)
     top_filters(case)
-    for lane, (line, line_delay, gain) in enumerate(TOP_LINES):
-        delays = top_delays(lane)
-        training_stream = SymbolStream.prbs(0x4321, -64, 6200)
-        channel = Lane([EQUAL_LEVEL] * model.BANDS, delays, line, line_delay, gain, seed=400 + lane)
-        training_vectors = channel.vectors([training_stream] * model.BANDS, 6000)
+
+    # Centre taps from an offline training run on each lane. The side taps
+    # stay at 0 and adapt in traffic, which saves two thirds of the tap writes.
+    training_stream = SymbolStream.prbs(0x4321, -64, 6200)
+    for lane in range(model.LANES):
+        training_vectors, _ = top_lane(lane, [training_stream] * model.BANDS, 6000, 400 + lane)
         for band in range(model.BANDS):
-            taps_i, taps_q = trained_taps(band, training_vectors, training_stream, delays[band], 6000, step=2)
-            case.configure_tile(model.BANDS * lane + band, tap_writes(taps_i, taps_q, skip_reset=True))
+            delay = top_delays(lane)[band]
+            taps_i, taps_q = trained_taps(band, training_vectors, training_stream, delay, 6000, step=2)
+            centre = model.EQ_TAP + 2 * model.CENTRE_TAP
+            case.configure_tile(model.BANDS * lane + band,
+                                [(centre, taps_i[model.CENTRE_TAP] & MASK16),
+                                 (centre + 1, taps_q[model.CENTRE_TAP] & MASK16)])
     case.configure(model.BROADCAST_TARGET, model.CONTROL, control(decision=1, step=4))
 
     for n in range(cycles):
@@ -846,16 +907,12 @@ def top_workload():
         case.step(valid, [lanes[lane][0][n] for lane in range(model.LANES)])
     case.finish()
 
-    errors = 0
-    valid_cycles = [n for n, (valid, _) in enumerate(case.stim) if valid]
-    for decision, n in zip(case.top.decisions, valid_cycles):
-        for lane in range(model.LANES):
-            for band in range(model.BANDS):
-                tile = model.BANDS * lane + band
-                sent = lanes[lane][1][band][n - top_delays(lane)[band]]
-                errors += int((decision >> (4 * tile) & 15) != sent)
-    rms = max(channel.rms for _, _, channel in lanes)
-    case.note = f"symbol errors {errors}/{12 * len(case.top.decisions)}, converter rms up to {rms:.1f}"
+    errors, counted = top_symbol_errors(case, streams, 0)
+    start = top_figures(case, 0, 300)
+    end = top_figures(case, cycles - 600, cycles)
+    rms = max(channel.rms for _, channel in lanes)
+    case.note = (f"MSE {start[0]:.1f} to {start[1]:.1f} dB at start, {end[0]:.1f} to {end[1]:.1f} dB at end, "
+                 f"symbol errors {errors}/{counted}, converter rms up to {rms:.1f}")
     return case
 
 
@@ -865,10 +922,7 @@ def top_train():
     first_valid = 10
     far_state = 0x6D2B
     stream = SymbolStream.prbs(far_state, -64, cycles + 128)
-    lanes = []
-    for lane, (line, line_delay, gain) in enumerate(TOP_LINES):
-        channel = Lane([EQUAL_LEVEL] * model.BANDS, top_delays(lane), line, line_delay, gain, seed=500 + lane)
-        lanes.append((channel.vectors([stream] * model.BANDS, cycles), channel))
+    lanes = [top_lane(lane, [stream] * model.BANDS, cycles, 500 + lane) for lane in range(model.LANES)]
 
     # The generator's first symbol must be the far end's symbol first_valid + 1
     load, _ = model.prbs_advance(far_state, 4 * (first_valid + 1 + 64))
@@ -900,23 +954,14 @@ def top_train():
         case.step(valid, [lanes[lane][0][n] for lane in range(model.LANES)])
     case.finish()
 
-    valid_cycles = [n for n, valid in enumerate(pattern) if valid]
-    errors = 0
-    counted = 0
-    for decision, n in zip(case.top.decisions, valid_cycles):
-        if n < switch + 300:
-            continue
-        counted += 12
-        for lane in range(model.LANES):
-            for band in range(model.BANDS):
-                tile = model.BANDS * lane + band
-                errors += int((decision >> (4 * tile) & 15) != stream[n - top_delays(lane)[band]])
-    mse = case.top.mse_words()
-    window = 1 << 8
-    figures = [10 * np.log10((high << 16 | low) / window / 32 ** 2) for _, high, low in mse]
+    errors, counted = top_symbol_errors(case, [[stream] * model.BANDS] * model.LANES, switch + 300)
+    start = top_figures(case, 0, 300)
+    trained = top_figures(case, switch - 400, switch)
+    directed = top_figures(case, switch + 300, cycles)
     rms = max(channel.rms for _, channel in lanes)
-    case.note = (f"last window MSE {min(figures):.1f} to {max(figures):.1f} dB, "
-                 f"decision-directed symbol errors {errors}/{counted}, converter rms up to {rms:.1f}")
+    case.note = (f"MSE {start[0]:.1f} to {start[1]:.1f} dB at start, {trained[0]:.1f} to {trained[1]:.1f} dB "
+                 f"after training, {directed[0]:.1f} to {directed[1]:.1f} dB decision-directed, "
+                 f"symbol errors {errors}/{counted}, converter rms up to {rms:.1f}")
     return case
 
 

@@ -17,10 +17,14 @@ def check(name, got, want):
 
 
 # Filter output rounding and saturation
-check("filter sum -33", model.filter_output(-33), -1)
-check("filter sum -32", model.filter_output(-32), 0)
-check("filter sum 8160", model.filter_output(8160), 127)
-check("filter sum -8256", model.filter_output(-8256), -128)
+check("filter shift", model.MF_SHIFT, 4)
+check("filter sum -9", model.filter_output(-9), -1)
+check("filter sum -8", model.filter_output(-8), 0)
+check("filter sum 2040", model.filter_output(2040), 127)
+check("filter sum 2023", model.filter_output(2023), 126)
+check("filter sum -2056", model.filter_output(-2056), -128)
+check("filter sum -2072", model.filter_output(-2072), -128)
+check("filter sum -15872", model.filter_output(-15872), -128)
 
 # Each product is rounded on its own
 check("u = 1+1j, w = 1024-1024j", model.equalizer_output((1,), (1,), (1024,), (-1024,)), (0, 0))
