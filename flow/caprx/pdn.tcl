@@ -1,0 +1,32 @@
+# Supply grid of the top level
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+# Rails and M5 straps exist only where there are rows, in the strips and
+# channels. M8 and M9 cover the whole die. The M8 pitch puts a strap of
+# each net over every channel, so the channel straps always reach the mesh.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.2 -spacing 2.04 -pitch 6.48 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# Vias above M6 at their default pitch break the cut spacing rules, so
+# every connection that passes V6 to V8 gets a wider cut pitch.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Tiles
+# Stacked vias join each tile's M5 straps to the M8 straps above it.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells caprx_tile \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.114 0.114}
