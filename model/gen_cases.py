@@ -607,6 +607,14 @@ def tile_reset():
     bench.run(30, pipe_en=0)
     bench.run(400)
 
+    # Updates from the cleared window at step 0, where every bit of it counts
+    bench.reset(2)
+    bench.configure([(model.CONTROL, control(step=0))])
+    bench.run(14)
+    bench.access([read(model.EQ_TAP + part) for part in range(2 * model.EQ_TAPS)])
+    bench.configure(setup)
+    bench.run(200)
+
     # A short reset during a stall pattern
     for _ in range(20):
         bench.run(1)
