@@ -4,7 +4,7 @@ design = "designs/caprx.json"
 patience = 4
 
 [files]
-synth = "build/caprx/results/asap7/caprx/base/1_synth.v"
+synth = "build/caprx/results/asap7/caprx/base/1_2_yosys.v"
 odb = "build/caprx/results/asap7/caprx/base/6_final.odb"
 gds = "build/caprx/results/asap7/caprx/base/6_final.gds"
 
@@ -38,3 +38,23 @@ reason = "outside pins, each sampled by two-flop synchronizers in both clock dom
 scheme = "synchroniser"
 from = ["u_bridge_ring.*toggle*", "u_bridge_clk.*toggle*"]
 reason = "request and acknowledge toggles of the ring bridge"
+
+# Port budgets that the specification's limits leave to the implementation:
+# scan ports in both modes, and every port in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.55]

@@ -3,7 +3,7 @@ include = "signoff/caprx_tile.limits.toml"
 design = "designs/caprx_tile.json"
 
 [files]
-synth = "build/caprx_tile/results/asap7/caprx_tile/base/1_synth.v"
+synth = "build/caprx_tile/results/asap7/caprx_tile/base/1_2_yosys.v"
 odb = "build/caprx_tile/results/asap7/caprx_tile/base/6_final.odb"
 gds = "build/caprx_tile/results/asap7/caprx_tile/base/6_final.gds"
 

@@ -72,9 +72,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[18]}]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 
-# Both resets are asserted asynchronously and meet only their two-flop synchronizers, so we bound the wire to one clk period instead of timing it against a clock.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 1000
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# The resets are held inactive by case analysis in shift, so they need no bound here.
 
 # Crossings between clk and ring_clk
 # Bridge words are held until a toggle has passed a two-flop synchronizer on the other side, so each crossing path is bounded by one clk period and has no hold check.
