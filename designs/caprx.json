@@ -68,10 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=train",
-      "+test=ring",
-      "+test=resets",
-      "+test=dac",
-      "+test=stalls"
+      "+test=ring +seed=1",
+      "+test=ring +seed=6",
+      "+test=resets +seed=2",
+      "+test=bridge_main +seed=3",
+      "+test=bridge_main +seed=7",
+      "+test=bridge_ring +seed=4",
+      "+test=bridge_ring +seed=9",
+      "+test=dac +seed=5",
+      "+test=stalls +seed=6",
+      "+test=stalls +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

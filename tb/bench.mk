@@ -20,7 +20,7 @@ TILE_RUNS ?= +case=tile_workload +case=tile_train +case=tile_stalls +case=tile_c
 # Top
 TOP_RTL := $(call design_files,caprx,rtl/caprx_pkg.sv $(filter-out rtl/caprx_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_BENCH := tb/models/icg_asap7.sv $(wildcard tb/caprx_tb_*.sv) tb/caprx_tb.sv
-TOP_RUNS ?= +test=workload +test=train +test=ring +test=resets +test=dac +test=stalls
+TOP_RUNS ?= +test=workload +test=train +test=ring,+seed=1 +test=ring,+seed=6 +test=resets,+seed=2 +test=bridge_main,+seed=3 +test=bridge_main,+seed=7 +test=bridge_ring,+seed=4 +test=bridge_ring,+seed=9 +test=dac,+seed=5 +test=stalls,+seed=6 +test=stalls,+seed=11
 
 # Other helpers that a design instantiates are found in rtl/ by module name.
 $(BENCH_DIR)/caprx_tile/caprx_tile_tb: $(TILE_RTL) $(TILE_BENCH) $(wildcard rtl/*.sv)

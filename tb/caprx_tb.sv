@@ -80,7 +80,8 @@ module caprx_tb;
   int errors = 0;
   bit dac_traffic = 1'b1;
 
-  // Inputs change shortly after the clock edge, never at it
+  // Inputs change a tenth of a period after the clock edge. A change made at
+  // the edge itself can reach the flops of that same edge in Verilator.
   real input_delay_ns = 0.1;
 
   task automatic clk_edge();
@@ -1339,6 +1340,33 @@ module caprx_tb;
              vectors_before, decisions_before, random_count, random_count, stall_accesses);
     if (stall_accesses < 2)
       fail("too few accesses inside a stall");
+
+    // MSE windows of 4 symbols and the snapshot rule. Between the two sets of
+    // reads exactly 40 valid errors reach the monitors, because 9 vectors
+    // wait in the tiles at each stall.
+    begin
+      int tile;
+      logic [15:0] low;
+      logic [15:0] high;
+      logic [15:0] count;
+      logic [15:0] count_2;
+      tile = $urandom % TILES;
+      write_reg(4'(TOP_TARGET), 8'h02, 16'h0002);
+      repeat (40) drive_vector(random_vector());
+      drive_gap(30);
+      read_reg(4'(TOP_TARGET), 8'(8'h10 + 4 * tile), low);
+      read_reg(4'(TOP_TARGET), 8'(8'h11 + 4 * tile), high);
+      read_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * tile), count);
+      repeat (40) drive_vector(random_vector());
+      drive_gap(30);
+      expect_reg(4'(TOP_TARGET), 8'(8'h11 + 4 * tile), high, "mse_high without a new snapshot");
+      expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * tile), count, "mse_count without a new snapshot");
+      read_reg(4'(TOP_TARGET), 8'(8'h10 + 4 * tile), low);
+      read_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * tile), count_2);
+      if (16'(count_2 - count) != 16'd10)
+        fail($sformatf("mse_count of tile %0d went from %0d to %0d over 40 valid symbols in windows of 4", tile,
+                       count, count_2));
+    end
   endtask
 
   // Run

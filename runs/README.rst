@@ -1,0 +1,76 @@
+Runs
+====
+
+Every run that decided something, in order. Figures at SS are setup slack at
+the slow corner (0.63 V, 100 C) after placement with estimated parasitics and
+ideal clocks; hold is at the fast corner. Overflow and DRC count need global
+and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 9 9 9 8 6 18
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - ``tile-eq5``
+     - 6b04d2e
+     - tile, detailed placement
+     - +5.5
+     - 0
+     - +8.9
+     - n/a
+     - n/a
+     - 102.7 x 76.0 um, 4,689 um2 of cells, 39,030 cells
+   * - ``size-sweep``
+     - 6b04d2e
+     - tile, synthesis, EQ_TAPS 3 to 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28,767 to 44,066 cells
+   * - ``tile-eq3``
+     - 1ac24f6, again at 820a8ee
+     - tile, detailed placement and views
+     - -7.2
+     - -7.2
+     - +8.6
+     - n/a
+     - n/a
+     - 91.5 x 67.8 um, 3,769 um2 of cells, 31,344 cells
+   * - ``top-place-1``
+     - 820a8ee
+     - top, detailed placement
+     - +30.4
+     - 0
+     - +2.4
+     - n/a
+     - n/a
+     - 430.4 x 257.0 um, 21,209 cells and 9,798 taps
+   * - ``ci-function``
+     - d53a402
+     - RTL function checks of both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Records
+-------
+
+- ``tile_eq5.rst``: the first placed tile and the setup margin of its repair.
+- ``size_eq_taps.rst``: the choice of EQ_TAPS from the first synthesis.
+- ``filter_shift.rst``: the filter shift of 6 that left three bands short.
+- ``tile_eq3.rst``: the tile at EQ_TAPS 3, the one that the top uses.
+- ``top_place_1.rst``: the top on its floorplan.
+- ``ci_function.rst``: function checks, coverage and mutants of both levels.
