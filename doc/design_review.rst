@@ -29,9 +29,10 @@ yet is marked as open.
        answers with status 1 and performs nothing, and a request in flight
        gets status 3. The minimum reset length covers the cross-domain
        synchronizers.
-     - ``caprx_tb`` reset runs: each reset alone in every clk cycle of a
-       bridge transfer, both together, at the minimum length, and an access in
-       the first cycle after each reset ends.
+     - ``caprx_tb`` runs ``bridge_main`` and ``bridge_ring`` (each reset
+       alone at every clk offset of one bridge transfer) and ``resets`` (each
+       reset alone and both together in traffic, at the minimum length, with
+       an access in the first cycle after each reset ends).
    * - DR-2
      - ``rst_n`` is held while the converters calibrate (``adc_valid`` 0). No
        gated register gets an edge, so taps, delay lines and valid flags keep
@@ -39,9 +40,10 @@ yet is marked as open.
      - high
      - Every clock gate enable is ORed with the local reset. The PRBS loads
        the nonzero state 0x0001 at reset.
-     - ``tile_reset`` case of ``caprx_tile_tb`` and the reset runs of
-       ``caprx_tb``, both with ``adc_valid`` held 0. Gate-level runs from
-       random starts and the four-state simulation are open.
+     - ``tile_reset`` case of ``caprx_tile_tb`` and the ``resets`` run of
+       ``caprx_tb``, both with ``adc_valid`` held 0. The tile's synthesized
+       netlist passes every tile run from three random starts and all ones.
+       The top's gate-level runs and the four-state simulation are open.
    * - DR-3
      - The configuration bus was captured by S0, which loads only with
        ``pipe_en``. A one-cycle write during a calibration gap is lost while
@@ -53,7 +55,8 @@ yet is marked as open.
        write wins over that edge's update of that tap part.
      - ``tile_config`` and ``tile_stalls`` cases of ``caprx_tile_tb``
        (every register with ``pipe_en`` low and toggling, a write at an
-       updating edge) and the stall run of ``caprx_tb``.
+       updating edge) and the ``stalls`` run of ``caprx_tb`` (accesses
+       during long stalls).
    * - DR-4
      - The far end keeps sending while the converters calibrate, but the
        generator advanced only with ``pipe_en``. After a 3-cycle gap every
@@ -73,8 +76,9 @@ yet is marked as open.
      - medium
      - ``dec_valid`` comes from an ungated register (``pipe_en`` with a fill
        count). The MSE monitors count only valid errors.
-     - Assertions in both benches that the count of decisions equals the
-       count of accepted vectors, under random gaps.
+     - Port rules in both benches that the count of decisions equals the
+       count of accepted vectors: every ``caprx_tile_tb`` case, and the
+       ``stalls`` run of ``caprx_tb`` under random gaps.
    * - DR-6
      - With the DAC stages in the west and east strips each of 257 nets is
        422 to 440 um of unbuffered M6, with a 10-90% edge of about 400 ps
@@ -83,16 +87,18 @@ yet is marked as open.
      - The channels hold standard-cell rows with taps placed by our own
        script. Stage 1 sits in the channel between lanes 0 and 1, stage 2 in
        the channel between lanes 2 and 3, so the longest run is about 220 um.
-     - The DAC run of ``caprx_tb`` (exactly 2 cycles). The electrical check
-       after global route and at sign-off is open until the top is routed.
+     - The ``dac`` run of ``caprx_tb`` and a port rule in every run
+       (exactly 2 cycles), and the placed top (run ``top-place-1``) with the
+       stages in those channels. The electrical check after global route and
+       at sign-off is open until the top is routed.
    * - DR-7
      - Sign-off times and powers the top at TT as well as SS and FF. A tile
        view with no typical corner stops timing, power and IR at the top.
      - high
      - The tile's Liberty views are written at SS, TT and FF, each in a
        session of its own.
-     - The tile's abstract target writes the three views. The top's full
-       sign-off run is open.
+     - The tile's abstract target writes the three views (run
+       ``tile-eq3``). The top's full sign-off run is open.
    * - DR-8
      - In shift mode at FF, band 1's clock pin 30 ps late and band 0's last
        flop 20 ps early put the scan bit about 7 ps before band 1's mean
@@ -101,8 +107,10 @@ yet is marked as open.
      - Every tile output changes no earlier than 70 ps after the mean clock
        (a minimum output delay in the tile's constraints), and the channels'
        rows can take hold buffers.
-     - The tile's constraints. Shift-mode hold at FF in the top's sign-off,
-       flat timing and the scan shift simulation are open.
+     - The tile's constraints (``set_output_delay -min -70``), met at FF
+       after placement with ideal clocks (run ``tile-eq3``). Shift-mode hold
+       at FF in the top's sign-off, flat timing and the scan shift simulation
+       are open.
    * - DR-9
      - Rounding the complex sum instead of each product. For u = 1+1j and
        w = 1024-1024j the two orders give 0 and 1. For u = -128-128j and
