@@ -378,8 +378,9 @@ Top registers are ring target 12.
      - 0
      - number of windows completed since reset, modulo 2^16, from the snapshot
 
-A write of 0 to ``prbs_state`` stops the generator at 0 until a nonzero state
-is written. A write to ``mse_window`` restarts every monitor's window, so the
+A read of an address of target 12 that is not listed returns 0, and writes
+to it and to the read-only ``mse_*`` words have no effect. A write of 0 to
+``prbs_state`` stops the generator at 0 until a nonzero state is written. A write to ``mse_window`` restarts every monitor's window, so the
 next completed sum covers a whole window of the new length. Reading
 ``mse_high`` and ``mse_count`` without a read of ``mse_low`` before them
 returns the words of the last snapshot, so software reads low, high, count in
@@ -432,9 +433,12 @@ answered with status 2 and perform nothing.
 
 Busy rule. The node takes one request at a time. It is busy from the first
 byte of a request it takes until the last byte of that request's response has
-left. A frame whose first byte arrives while the node is busy is ignored: it
-is neither performed nor answered. A controller therefore waits for each
-response before it sends the next frame.
+left, including the cycle in which that byte is on ``ring_out``. A frame whose
+first byte arrives while the node is busy is ignored as a whole, even where it
+lasts beyond the busy time: it is neither performed nor answered. A frame that
+starts in the cycle after the last response byte is taken. A controller
+therefore waits for each response before it sends the next frame.
+``ring_in_data`` outside frames is ignored.
 
 The response follows the request after a bounded time. For a tile or top
 access it is at most 12 ring_clk cycles from the last request byte to the
@@ -445,8 +449,9 @@ Resets at the ring. While ``ring_rst_n`` is asserted, or its synchronized
 release has not yet reached the node, the node ignores ``ring_in`` and holds
 ``ring_out_frame`` and ``ring_out_data`` at 0. While ``rst_n`` is asserted,
 and until its release has reached the ring side, every request is answered
-with status 1. A request that is in flight when ``rst_n`` is asserted is
-answered with status 3.
+with status 1, whatever its target. A request that is in flight when
+``rst_n`` is asserted is answered with status 3. A write's response echoes
+its data whatever the status.
 
 Scan
 ----

@@ -317,7 +317,7 @@ synchronously. Each reset is also synchronized into the other domain.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - clears every clk register of the top and, through the four distribution registers and the tiles' reset boundary registers, every tile register. ``pipe_en``, ``dec_valid`` and ``dac_out_valid`` are 0. Both halves of the bridge are held in reset. The ring node stays up and answers every request with status 1, and a request in flight gets status 3.
+     - clears every clk register of the top but the DAC bus data, which follows ``dac_in`` through a reset, and, through the distribution registers and the tiles' reset boundary registers, every tile register. ``pipe_en``, ``dec_valid`` and ``dac_out_valid`` are 0. Both halves of the bridge are held in reset. The ring node stays up and answers every request with status 1, and a request in flight gets status 3.
    * - ``ring_rst_n`` alone
      - clears the ring node and both halves of the bridge. ``ring_out_frame`` is 0 and ``ring_in`` is ignored. The clk side outside the bridge runs on: decisions, MSE monitors and the DAC bus are unaffected.
    * - both
