@@ -36,8 +36,10 @@ timing repair (957 ps of arrival against 950 ps required). The flow
 constraints leave ``scan_en`` free, so this hop is timed at 1 ns there. In
 the functional mode ``scan_en`` is 0 and the path is not timed, and in shift
 it has 10 ns. So the functional worst slack is +6.0 ps. The buffer chain is
-a fault of the repair that is open: it must be understood before the clock
-tree, since it wastes area and would hide a real miss.
+a fault of the repair that is open: the same hop has +418 ps of hold slack
+at FF with ideal clocks, so the chain is not needed for hold either. It must
+be understood before the clock tree, since it wastes area and would hide a
+real miss.
 
 The placement checks passed in every mode (flow, func, shift, view): no
 constraint that matches nothing, no unconstrained endpoint in func,
