@@ -850,9 +850,18 @@ def top_delays(lane):
     return [(3, 7, 12)[band] + lane + 1 for band in range(model.BANDS)]
 
 
-def top_lane(lane, streams, cycles, seed):
+# Training delays, one per tile, spread over the reference delay line up to
+# its last entries
+TRAIN_REF_DELAYS = ((2, 13, 24), (5, 16, 27), (8, 19, 31), (11, 30, 21))
+
+
+def train_delays(lane):
+    return [ref_delay + 1 for ref_delay in TRAIN_REF_DELAYS[lane]]
+
+
+def top_lane(lane, streams, cycles, seed, delays=None):
     line, line_delay, gain = TOP_LINES[lane]
-    channel = Lane(LEVELS, top_delays(lane), line, line_delay, gain, seed=seed)
+    channel = Lane(LEVELS, delays or top_delays(lane), line, line_delay, gain, seed=seed)
     return channel.vectors(streams, cycles), channel
 
 
@@ -864,7 +873,7 @@ def top_figures(case, first, last):
     return min(figures), max(figures)
 
 
-def top_symbol_errors(case, sent, first):
+def top_symbol_errors(case, sent, first, delays=top_delays):
     """Decisions that differ from the far-end symbols, for clean vectors from stim cycle first on."""
     valid_cycles = [n for n, (valid, _) in enumerate(case.stim) if valid]
     errors = 0
@@ -878,7 +887,7 @@ def top_symbol_errors(case, sent, first):
         for lane in range(model.LANES):
             for band in range(model.BANDS):
                 tile = model.BANDS * lane + band
-                errors += int((decision >> (4 * tile) & 15) != sent[lane][band][n - top_delays(lane)[band]])
+                errors += int((decision >> (4 * tile) & 15) != sent[lane][band][n - delays(lane)[band]])
     return errors, counted
 
 
@@ -930,7 +939,8 @@ def top_train():
     first_valid = 10
     far_state = 0x6D2B
     stream = SymbolStream.prbs(far_state, -64, cycles + 128)
-    lanes = [top_lane(lane, [stream] * model.BANDS, cycles, 500 + lane) for lane in range(model.LANES)]
+    lanes = [top_lane(lane, [stream] * model.BANDS, cycles, 500 + lane, train_delays(lane))
+             for lane in range(model.LANES)]
 
     # The generator's first symbol must be the far end's symbol first_valid + 1
     load, _ = model.prbs_advance(far_state, 4 * (first_valid + 1 + 64))
@@ -940,7 +950,7 @@ def top_train():
     top_filters(case)
     for lane in range(model.LANES):
         for band in range(model.BANDS):
-            case.configure(model.BANDS * lane + band, model.REF_DELAY, top_delays(lane)[band] - 1)
+            case.configure(model.BANDS * lane + band, model.REF_DELAY, TRAIN_REF_DELAYS[lane][band])
     case.configure(model.BROADCAST_TARGET, model.CONTROL, control(step=2))
 
     # Valid pattern: training with gaps of one and of many cycles, a long gap
@@ -962,7 +972,7 @@ def top_train():
         case.step(valid, [lanes[lane][0][n] for lane in range(model.LANES)])
     case.finish()
 
-    errors, counted = top_symbol_errors(case, [[stream] * model.BANDS] * model.LANES, switch + 300)
+    errors, counted = top_symbol_errors(case, [[stream] * model.BANDS] * model.LANES, switch + 300, train_delays)
     start = top_figures(case, 0, 300)
     trained = top_figures(case, switch - 400, switch)
     directed = top_figures(case, switch + 300, cycles)

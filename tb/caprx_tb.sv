@@ -395,6 +395,13 @@ module caprx_tb;
     return 16'h0000;
   endfunction
 
+  // Odd values, so none is a reset value, spread over the tap range
+  function automatic logic [15:0] tap_test_value(input int tile, input int part);
+    int index;
+    index = 2 * EQ_TAPS * tile + part;
+    return 16'(2 * index * (8191 / (2 * EQ_TAPS * TILES)) - 8191);
+  endfunction
+
   // Reference generator
   function automatic logic [14:0] prbs_advance(input logic [14:0] state, input int cycles);
     for (int c = 0; c < cycles; c++)
@@ -658,15 +665,39 @@ module caprx_tb;
     power_up();
     configure();
 
-    // ring_rst_n alone in traffic: decisions and MSE carry on
+    // ring_rst_n alone in traffic: decisions and MSE carry on, and the last
+    // request before the reset, a prbs_state write, is not made again. The
+    // case decides against its own decisions, so the generator is free.
     decision_index = 0;
     decision_mode = 1;
     fork
       drive_stim(stim_count);
       begin
+        logic [15:0] data;
+        realtime written;
+        int cycles;
+        int distance;
         wait (stim_index >= stim_count / 3);
+
+        // A ring half that missed the reset would repeat its last request
+        // only with its request toggle left at 1, after an odd number of
+        // requests. An extra read makes the write the odd one.
+        if (u_ring.status_count[0] % 2 == 1)
+          read_reg(4'(TOP_TARGET), 8'h02, data);
+        write_reg(4'(TOP_TARGET), 8'h01, 16'h2d4b);
+        written = u_ring.frame_sample_time;
+
         hold_reset(1'b0, 1'b1, MIN_RESET_CYCLES);
         first_read(4'd4, "ring reset in traffic");
+
+        read_reg(4'(TOP_TARGET), 8'h01, data);
+        cycles = $rtoi((u_ring.frame_sample_time - written) / period_ns + 0.5);
+        distance = prbs_distance(15'h2d4b, data[14:0], cycles + 4);
+        if (distance < cycles - 3)
+          fail($sformatf("prbs_state %h is %0d steps from the state written %0d cycles before the read", data,
+                         distance, cycles));
+        $display("ring reset in traffic: prbs_state %0d steps on from the state written %0d cycles before the read",
+                 distance, cycles);
       end
     join
     repeat (80) @(posedge clk);
@@ -718,6 +749,79 @@ module caprx_tb;
     first_access(4'd2, 16'h0011, 1'b0, 16'h0000, "main reset with adc_valid at 0");
     expect_reg(4'(TOP_TARGET), 8'h02, 16'd10, "mse_window after reset");
     replay_check(replay_cycles, "main reset with adc_valid at 0");
+
+    // First MSE window after a reset, with the generator held
+    adc_valid <= 1'b0;
+    hold_reset(1'b1, 1'b0, MIN_RESET_CYCLES);
+    repeat (12) @(posedge ring_clk);
+    held_reference_window();
+  endtask
+
+  // With only the first filter taps set and every sample at 5, each tile's
+  // output is 10 + 3j from the first vector after a reset on, and its error
+  // shows the reference: every one of the 16 symbols gives its own energy.
+  function automatic int reference_energy(input logic [3:0] symbol);
+    int level [4] = '{-3, -1, 3, 1};
+    int error_i;
+    int error_q;
+    error_i = 10 - 32 * level[symbol[3:2]];
+    error_q = 3 - 32 * level[symbol[1:0]];
+    return error_i * error_i + error_q * error_q;
+  endfunction
+
+  // Run in training mode straight after a reset, with no mse_window write, so
+  // the first window is 2^10 valid symbols. The generator is held, and a state
+  // written while it holds must not move the held symbol: the state is chosen
+  // so that its next symbol differs.
+  task automatic held_reference_window();
+    localparam int WINDOW = 1 << 10;
+    logic [LANES*VECTOR_BITS-1:0] level_vector;
+    logic [15:0] data;
+    logic [3:0] held;
+    logic [14:0] load;
+    logic [31:0] expected_sum;
+    int emitted_before;
+
+    level_vector = {(LANES * SAMPLES_PER_VECTOR){6'd5}};
+    write_reg(4'(BROADCAST_TARGET), 8'h00, 16'd31);
+    write_reg(4'(BROADCAST_TARGET), 8'h10, 16'd10);
+
+    // Held symbol, taken nonzero so that a cleared reference cannot pass
+    do begin
+      write_reg(4'(TOP_TARGET), 8'h00, 16'h0001);
+      write_reg(4'(TOP_TARGET), 8'h00, 16'h0000);
+      read_reg(4'(TOP_TARGET), 8'h01, data);
+      held = data[3:0];
+    end while (held == 4'd0);
+    load = 15'h4a5b;
+    while (prbs_advance(load, 1) % 16 == held)
+      load++;
+    write_reg(4'(TOP_TARGET), 8'h01, 16'(load));
+    expected_sum = 32'(WINDOW * reference_energy(held));
+
+    // One symbol short of the window
+    emitted_before = emitted_decisions;
+    repeat (WINDOW - 1 + TILE_LATENCY) drive_vector(level_vector);
+    drive_gap(16);
+    if (emitted_decisions - emitted_before != WINDOW - 1)
+      fail($sformatf("%0d decisions after the reset, expected %0d", emitted_decisions - emitted_before,
+                     WINDOW - 1));
+    for (int t = 0; t < TILES; t++) begin
+      read_reg(4'(TOP_TARGET), 8'(8'h10 + 4 * t), data);
+      expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * t), 16'h0000, "mse_count one symbol before the first window ends");
+    end
+
+    // The last symbol of the window
+    drive_vector(level_vector);
+    drive_gap(16);
+    for (int t = 0; t < TILES; t++) begin
+      expect_reg(4'(TOP_TARGET), 8'(8'h10 + 4 * t), expected_sum[15:0], "mse_low of the first window");
+      expect_reg(4'(TOP_TARGET), 8'(8'h11 + 4 * t), expected_sum[31:16], "mse_high of the first window");
+      expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * t), 16'h0001, "mse_count of the first window");
+    end
+    expect_reg(4'(TOP_TARGET), 8'h01, 16'(load), "prbs_state held with enable at 0");
+    $display("held reference %h: first window of %0d symbols summed to %0d in every tile", held, WINDOW,
+             expected_sum);
   endtask
 
   // Reset in every clk cycle of a bridge transfer
@@ -921,11 +1025,12 @@ module caprx_tb;
     foreach (unlisted_tile[i])
       expect_reg(4'd0, unlisted_tile[i], 16'h0000, "unlisted tile address");
     for (int t = 0; t < TILES; t++) begin
-      if (t == 0 || t == 11 || t == seed % TILES) begin
+      if (t == seed % TILES) begin
         for (int a = 0; a < 8'h34; a++)
           if (tile_listed(8'(a)))
             expect_reg(4'(t), 8'(a), tile_reset_value(8'(a)), "tile reset value");
       end else begin
+        expect_reg(4'(t), 8'(8'h20 + 2 * CENTRE_TAP), 16'd4096, "centre tap reset value");
         expect_reg(4'(t), 8'h30, 16'h0041, "control reset value");
         expect_reg(4'(t), 8'h32, 16'(EQ_TAPS), "params");
       end
@@ -980,10 +1085,13 @@ module caprx_tb;
     expect_reg(4'(TOP_TARGET), 8'h03, 16'h0000, "unlisted top address after a write");
     expect_reg(4'(TOP_TARGET), 8'h02, 16'h000a, "mse_window after an unlisted write");
 
-    // Tile registers: every listed address of one tile, then edge values
+    // Tile registers: every address of one tile but the equalizer taps, then
+    // edge values
     tile = (seed + 3) % TILES;
     for (int a = 0; a < 8'h34; a++) begin
       logic [15:0] value;
+      if (a >= 8'h20 && a < 8'h20 + 2 * EQ_TAPS)
+        continue;
       value = 16'($urandom);
       write_reg(4'(tile), 8'(a), value);
       expect_reg(4'(tile), 8'(a), tile_listed(8'(a)) ? tile_written(8'(a), value) : 16'h0000, "tile write");
@@ -1001,6 +1109,15 @@ module caprx_tb;
     write_reg(4'(tile), 8'h21, 16'hdfff);
     expect_reg(4'(tile), 8'h21, 16'h1fff, "eq_tap width");
     write_reg(4'(tile), 8'h30, 16'h0041);
+
+    // Equalizer taps of every tile, each part with a value of its own
+    for (int t = 0; t < TILES; t++)
+      for (int p = 0; p < 2 * EQ_TAPS; p++)
+        write_reg(4'(t), 8'(8'h20 + p), tap_test_value(t, p));
+    for (int t = 0; t < TILES; t++)
+      for (int p = 0; p < 2 * EQ_TAPS; p++)
+        expect_reg(4'(t), 8'(8'h20 + p), tile_written(8'(8'h20 + p), tap_test_value(t, p)),
+                   "equalizer tap of each tile");
 
     // Targets, broadcast and missing targets
     for (int t = 0; t < TILES; t++)
@@ -1341,9 +1458,9 @@ module caprx_tb;
     if (stall_accesses < 2)
       fail("too few accesses inside a stall");
 
-    // MSE windows of 4 symbols and the snapshot rule. Between the two sets of
-    // reads exactly 40 valid errors reach the monitors, because 9 vectors
-    // wait in the tiles at each stall.
+    // MSE windows of 4 symbols. Between two sets of reads exactly 40 valid
+    // errors reach the monitors, because 9 vectors wait in the tiles at each
+    // stall.
     begin
       int tile;
       logic [15:0] low;
@@ -1366,6 +1483,27 @@ module caprx_tb;
       if (16'(count_2 - count) != 16'd10)
         fail($sformatf("mse_count of tile %0d went from %0d to %0d over 40 valid symbols in windows of 4", tile,
                        count, count_2));
+    end
+
+    // Snapshot rule in every monitor, with windows of one symbol, so that
+    // each vector completes a window in all twelve monitors alike. A window
+    // completes between the mse_low read of a tile and its two mse_count
+    // reads, and both must return the count of that snapshot.
+    begin
+      logic [15:0] low;
+      logic [15:0] count;
+      write_reg(4'(TOP_TARGET), 8'h02, 16'h0000);
+      read_reg(4'(TOP_TARGET), 8'h10, low);
+      read_reg(4'(TOP_TARGET), 8'h12, count);
+      for (int t = 0; t < TILES; t++) begin
+        read_reg(4'(TOP_TARGET), 8'(8'h10 + 4 * t), low);
+        drive_vector(random_vector());
+        drive_gap(12);
+        expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * t), 16'(count + t), "mse_count after a new window");
+        expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * t), 16'(count + t), "mse_count read again");
+      end
+      read_reg(4'(TOP_TARGET), 8'h10, low);
+      expect_reg(4'(TOP_TARGET), 8'h12, 16'(count + TILES), "mse_count after one window a vector");
     end
   endtask
 
