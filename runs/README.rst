@@ -55,6 +55,15 @@ and detailed routing, which no run has reached yet.
      - n/a
      - n/a
      - 430.4 x 257.0 um, 21,209 cells and 9,798 taps
+   * - ``tile-explore-grt``
+     - 44c33da
+     - tile, stock clock tree and global route (exploration)
+     - -28.0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 4,079 um2 of cells, 70%
    * - ``ci-function``
      - d53a402
      - RTL function checks of both levels
@@ -74,3 +83,4 @@ Records
 - ``tile_eq3.rst``: the tile at EQ_TAPS 3, the one that the top uses.
 - ``top_place_1.rst``: the top on its floorplan.
 - ``ci_function.rst``: function checks, coverage and mutants of both levels.
+- ``tile_explore_grt.rst``: the placed tile through a stock clock tree and global route.
