@@ -32,6 +32,7 @@ module caprx
   // Resets
   logic [LANES-1:0] lane_rst_n;
   logic top_reset;
+  logic top_reset_late;
   logic ring_reset_clk;
   logic ring_reset;
   logic clk_reset_ring;
@@ -43,16 +44,21 @@ module caprx
     .ring_rst_n(ring_rst_n),
     .lane_rst_n(lane_rst_n),
     .top_reset(top_reset),
+    .top_reset_late(top_reset_late),
     .ring_reset_clk(ring_reset_clk),
     .ring_reset(ring_reset),
     .clk_reset_ring(clk_reset_ring)
   );
 
-  // Both bridge halves are held while either reset is seen
+  // Bridge resets
+  // The clk half freezes on top_reset and clears on its late copy, so that the
+  // ring half has seen rst_n before the acknowledge toggle and read data are
+  // cleared. A ring reset clears the clk half at once: the ring node is reset
+  // along with the ring half, before a response with cleared data could leave.
   logic bridge_reset_clk;
   logic bridge_reset_ring;
 
-  assign bridge_reset_clk = top_reset | ring_reset_clk;
+  assign bridge_reset_clk = top_reset_late | ring_reset_clk;
   assign bridge_reset_ring = ring_reset | clk_reset_ring;
 
   // Reference generator
@@ -210,6 +216,7 @@ module caprx
   caprx_ring_bridge_clk u_bridge_clk (
     .clk(clk),
     .scan_en(scan_en),
+    .freeze(top_reset),
     .reset(bridge_reset_clk),
     .request_toggle(request_toggle),
     .held_write(held_write),

@@ -3,7 +3,9 @@
 // by a second one in the other domain, which holds the ring bridge. On the clk
 // side the synchronized reset then passes one distribution register per lane
 // column and one for the rest of the top, so it reaches the top at edge j+4
-// and the tiles at edge j+5 for a port reset low in cycle j.
+// and the tiles at edge j+5 for a port reset low in cycle j. A late copy of the
+// top reset, which clears the bridge's clk half, starts at edge j+13 and ends
+// together with the top reset.
 module caprx_reset_sync
   import caprx_pkg::*;
 (
@@ -13,6 +15,7 @@ module caprx_reset_sync
   input  logic ring_rst_n,
   output logic [LANES-1:0] lane_rst_n,
   output logic top_reset,
+  output logic top_reset_late,
   output logic ring_reset_clk,
   output logic ring_reset,
   output logic clk_reset_ring
@@ -69,6 +72,27 @@ module caprx_reset_sync
   end
 
   assign top_reset = top_reset_q;
+
+  // Late top reset
+  // The bridge's clk half freezes on top_reset and is cleared by this copy.
+  // The clear must come after the ring half masks the acknowledge, up to two
+  // ring_clk cycles after rst_n falls, and before a minimum-length rst_n is
+  // released, so that the cleared acknowledge toggle reaches the ring half
+  // while it is still held. Nine stages put it 12 to 13 ns after the fall at
+  // the nominal clocks, 4 ns after the first bound and 3 ns before the second.
+  localparam int TOP_RESET_DELAY = 9;
+
+  logic [TOP_RESET_DELAY-1:0] top_reset_delay_q;
+
+  always_ff @(posedge clk) begin
+    if (clk_rst_n_sync) begin
+      top_reset_delay_q <= '0;
+    end else begin
+      top_reset_delay_q <= {top_reset_delay_q[TOP_RESET_DELAY-2:0], top_reset_q};
+    end
+  end
+
+  assign top_reset_late = top_reset_delay_q[TOP_RESET_DELAY-1];
 
   // ring_clk domain
   caprx_sync2 u_ring_reset_sync (

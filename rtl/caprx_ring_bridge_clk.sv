@@ -1,15 +1,17 @@
 // Ring bridge, clk half.
-// A change of the synchronized request toggle captures the held request words
-// into the bridge's request register, which starts one access on the
-// configuration bus. Every access takes the same four cycles from there to the
-// read-back register, whatever its target: bus register, boundary register,
-// read data, read-back. The acknowledge toggle flips together with the
-// read-back load, and the ring half uses it to qualify the read data.
+// A change of the synchronized request toggle loads the held request words into
+// the request register and starts one access on the configuration bus, which
+// reaches the read-back register four cycles later whatever its target (bus
+// register, boundary register, read data, read-back). The acknowledge toggle
+// flips with the read-back load and qualifies the read data for the ring half.
+// While freeze is set the half starts no access, flips no acknowledge and keeps
+// its read data, and only the later reset clears it.
 module caprx_ring_bridge_clk
   import caprx_pkg::*;
 (
   input  logic clk,
   input  logic scan_en,
+  input  logic freeze,
   input  logic reset,
   input  logic request_toggle,
   input  logic held_write,
@@ -30,6 +32,7 @@ module caprx_ring_bridge_clk
   logic request_toggle_sync;
   logic request_seen_q;
   logic request_event;
+  logic request_start;
 
   caprx_sync2 u_request_sync (
     .clk(clk),
@@ -38,11 +41,12 @@ module caprx_ring_bridge_clk
   );
 
   assign request_event = request_toggle_sync != request_seen_q;
+  assign request_start = request_event && !freeze;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request_seen_q <= 1'b0;
-    end else begin
+    end else if (!freeze) begin
       request_seen_q <= request_toggle_sync;
     end
   end
@@ -55,7 +59,7 @@ module caprx_ring_bridge_clk
 
   caprx_clock_gate u_request_gate (
     .clk(clk),
-    .enable(request_event | reset),
+    .enable(request_start | reset),
     .test_enable(scan_en),
     .gated_clk(request_clk)
   );
@@ -76,18 +80,23 @@ module caprx_ring_bridge_clk
 
   // Access progress
   // Bit 0 marks the cycle in which the request register is new. The read-back
-  // register loads three cycles after the bus register.
+  // register loads three cycles after the bus register. An access keeps moving
+  // while frozen but does not complete: freeze starts at the edge where the bus
+  // register clears, so the access may not reach its target and its read data
+  // may be stale or cleared.
   logic [3:0] progress_q;
+  logic complete;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       progress_q <= '0;
     end else begin
-      progress_q <= {progress_q[2:0], request_event};
+      progress_q <= {progress_q[2:0], request_start};
     end
   end
 
   assign access = progress_q[0];
+  assign complete = progress_q[3] && !freeze;
 
   // Read-back register and acknowledge
   logic readback_clk;
@@ -96,7 +105,7 @@ module caprx_ring_bridge_clk
 
   caprx_clock_gate u_readback_gate (
     .clk(clk),
-    .enable((progress_q[3] && !access_write) | reset),
+    .enable((complete && !access_write) | reset),
     .test_enable(scan_en),
     .gated_clk(readback_clk)
   );
@@ -112,7 +121,7 @@ module caprx_ring_bridge_clk
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_toggle_q <= 1'b0;
-    end else if (progress_q[3]) begin
+    end else if (complete) begin
       ack_toggle_q <= !ack_toggle_q;
     end
   end
@@ -121,8 +130,11 @@ module caprx_ring_bridge_clk
   assign ack_rdata = readback_q;
 
   // One request in flight, and the acknowledge flips once per request
-  assert property (@(posedge clk) disable iff (reset) !request_event || (progress_q == 4'd0 && ack_toggle_q == request_seen_q));
+  assert property (@(posedge clk) disable iff (reset || freeze) !request_event || (progress_q == 4'd0 && ack_toggle_q == request_seen_q));
   assert property (@(posedge clk) disable iff (reset) (progress_q & (progress_q - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (reset) ack_toggle_q == $past(ack_toggle_q) || $past(progress_q[3]) || $past(reset));
+  assert property (@(posedge clk) disable iff (reset) ack_toggle_q == $past(ack_toggle_q) || $past(complete) || $past(reset));
+
+  // Nothing that the ring half reads moves while frozen
+  assert property (@(posedge clk) disable iff (reset) !$past(freeze) || $past(reset) || (ack_toggle_q == $past(ack_toggle_q) && readback_q == $past(readback_q)));
 
 endmodule

@@ -77,8 +77,8 @@ module caprx_ring_node
         end
       end
       WAIT: begin
-        // A clk reset seen in the same cycle as the acknowledge wins, because
-        // the reset may be what moved the acknowledge toggle.
+        // A clk reset wins over an acknowledge in the same cycle, although the
+        // bridge already masks the acknowledge while the reset is seen.
         if (clk_reset) begin
           respond = 1'b1;
           response_status = 2'd3;

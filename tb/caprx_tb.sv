@@ -1508,6 +1508,8 @@ module caprx_tb;
   endtask
 
   // Run
+  bit assertions_on = 1'b0;
+
   initial begin
     int unused;
     if (!$value$plusargs("test=%s", test_name))
@@ -1517,6 +1519,21 @@ module caprx_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     unused = $urandom(seed);
+
+    // Gate-level runs start from random register states, in which the RTL's
+    // own assertions mean nothing, so they stay off until the first reset of
+    // both domains has acted.
+    $assertoff;
+    fork
+      begin
+        wait (rst_n === 1'b0 && ring_rst_n === 1'b0);
+        wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+        repeat (24) @(posedge clk);
+        $asserton;
+        assertions_on = 1'b1;
+      end
+    join_none
+
     start_clocks();
     $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns from %0.3f ns", test_name, seed, period_ns,
              RING_PERIOD_NS, ring_phase_ns);
@@ -1538,6 +1555,8 @@ module caprx_tb;
     $display("ports: %0d vectors accepted, %0d decisions, %0d cycles of held decisions, %0d DAC cycles compared",
              accepted_vectors, emitted_decisions, held_cycles, dac_checked);
     $display("FIGURE cycles %0d", clk_cycle);
+    if (!assertions_on)
+      fail("the design's assertions were never switched on after reset");
     if (errors + u_ring.errors == 0)
       $display("BENCH PASS");
     else
