@@ -65,7 +65,7 @@ and detailed routing, which no run has reached yet.
      - n/a
      - 4,079 um2 of cells, 70%
    * - ``ci-function``
-     - d53a402
+     - d53a402 to 023761e
      - RTL function checks of both levels
      - n/a
      - n/a

@@ -20,23 +20,24 @@ is listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 12 symbols per cycle | 12 (`bench_symbols_per_cycle`) | `ci-function`, caprx_tb workload, commit of this table |
-| tile throughput | 1 symbol per cycle | 1 | caprx_tile_tb workload |
-| bit-exact against the model | every output | all 7 tile cases and 2 top cases | `make bench` |
-| LMS loop | at most 8 cycles | 5 enabled edges (RTL assertion) | caprx_tile_tb, all runs |
-| tile timing at SS, placed | WNS no worse than -50 ps | -7.2 ps (flow SDC, a scan hop), TNS -7.2 ps; +6.0 ps on functional paths; hold at FF +8.6 ps (ideal clocks) | `tile-eq3` |
-| top timing at SS, placed | 1.0 GHz | WNS +30.4 ps, TNS 0 on the placed tile's Liberty | `top-place-1` |
-| tile size | 26,000 cells | 28,865 synthesized (EQ_TAPS 3), 31,344 placed | `tile-eq3`, `size_eq_taps` |
-| top size | 14,000 cells of its own | 21,209 placed standard cells and 9,798 taps | `top-place-1` |
+| throughput | 12 symbols per cycle | 12 (`bench_symbols_per_cycle`) | `ci-function`, caprx_tb workload |
+| tile throughput | 1 symbol per cycle | 1 | `ci-function`, caprx_tile_tb workload |
+| bit-exact against the model | every output | all 7 tile cases and both top cases | `ci-function` |
+| LMS loop | at most 8 cycles | 5 enabled edges (RTL assertion in every run) | `ci-function` |
+| tile timing at SS, placed | WNS no worse than -50 ps | -7.2 ps with the flow's constraints (one over-buffered scan hop), +6.0 ps on functional paths, TNS -7.2 ps; hold at FF +8.6 ps with ideal clocks | `tile-eq3` |
+| top timing at SS, placed | 1.0 GHz | WNS +30.4 ps, TNS 0, on the placed tile's Liberty | `top-place-1` |
+| tile size | 26,000 cells | 28,865 synthesized at EQ_TAPS 3 (+11%), 31,344 placed | `tile-eq3`, `size-sweep` |
+| top size | 14,000 cells of its own | 19,235 synthesized, 21,209 placed and 9,798 taps | `top-place-1` |
 | tile utilization at start | 58% | 58.2% (91.5 x 67.8 um) | `tile-eq3` |
 | block outline | about 1.7:1 | 430.4 x 257.0 um (1.67:1) | `top-place-1` |
 | channels | at most 12 um | 10.05 um between lanes, 10.54 um between bands | `top-place-1` |
 | SLVT share | at most 28% per level | tile 2.3%, top 0% | `tile-eq3`, `top-place-1` |
-| mutants | 85% and 70% | tile 100% and 100%; top 90% and 75% with 8 survivors open | `ci-function` |
-| coverage | 90% lines and branches | tile and top pass | `ci-function` |
-| DAC bus | exactly 2 cycles | 2 (bench assertion) | caprx_tb dac |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `ci-function` |
+| mutants | 85% and 70% caught | tile 100% and 100%; top 93% and 95% (28 of 30, 19 of 20) | `ci-function` |
+| DAC bus | exactly 2 cycles | 2 (port rule in every top run) | `ci-function`, caprx_tb dac |
 | ring response | at most 12 ring_clk cycles | 7 worst case by analysis, 6 in simulation | caprx_tb ring |
-| skew, IR drop, DRC, LVS, routed timing | see the specification | not measured yet | open |
+| tile routability | M1 to M5 | global route with 0 overflow at 70% after a stock tree | `tile-explore-grt` |
+| skew, IR drop, DRC, LVS, routed timing | the specification's limits | not measured yet | open |
 
 The figures come from the runs recorded in `runs/`; the run names refer to
 its table.
@@ -61,7 +62,10 @@ its table.
 The project needs the installed `signoff` command, which is its sign-off,
 and the machine's OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys,
 Verilator and KLayout's Python module. Only `SIGNOFF PASS` from `signoff run`
-counts as signed off.
+counts as signed off. The checks that the command does not make (scan shift
+simulation, flat timing, skew through the hierarchy, IR drop added per rail,
+the four-state simulation) are not written yet and stand as open rows in
+`signoff/pending`.
 
 ## Building and testing
 
@@ -86,6 +90,11 @@ build folder is `build/`.
   full `signoff run` of both levels.
 - The project's own checks for scan shift, flat timing, skew through the
   hierarchy, IR drop per rail and the four-state simulation.
-- Eight surviving mutants at the top (listed in `signoff/pending`).
+- Three surviving mutants at the top: a tile reference stage's clear, which
+  cannot show at the top within the minimum reset length (the tile's own
+  testbench catches it), and two in the bridge's delayed reset, whose only
+  effect is one extra read of tile 0 after a reset, invisible at the ports.
+- One scan hop of the tile carries 42 buffers from timing repair (run
+  `tile-eq3`), which is not understood yet.
 - The tile is 10.6% over its planned cell count at the smallest accepted
   EQ_TAPS.
