@@ -31,4 +31,4 @@ ci-function:
 
 ci-early: tile-place top-synth
 	$(SIGNOFF) run signoff/caprx_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(THREADS) --out $(CI_OUT)/caprx_tile-early
-	$(SIGNOFF) run signoff/caprx.toml --early $(TOP_RESULTS)/1_synth.v -j $(THREADS) --out $(CI_OUT)/caprx-early
+	$(SIGNOFF) run signoff/caprx.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/caprx-early
