@@ -190,6 +190,10 @@ output leaves from a register.
      - out
      - 8
      - quadrature error, saturated two's complement
+   * - ``err_valid``
+     - out
+     - 1
+     - ``err_i`` and ``err_q`` are new and belong to a whole symbol (no gap or reset in its window)
    * - ``scan_en``
      - in
      - 1
@@ -361,7 +365,7 @@ Top registers are ring target 12.
      - ``mse_window``
      - [3:0]
      - 10
-     - the MSE window is 2^N valid symbols, N = 0 to 15
+     - the MSE window is 2^N valid errors (``err_valid`` at 1), N = 0 to 15
    * - 0x10 + 4t
      - ``mse_low[t]``
      - [15:0]

@@ -115,7 +115,8 @@ Tap update
 ~~~~~~~~~~
 
 The taps follow the sign-error LMS rule w = w - 2^-step csgn(e) conj(u),
-applied with the error e of one symbol and the window u that produced it. We
+applied with the error e of one symbol and the window u that produced it, when
+that window is whole (see Gaps below). We
 take sgn(v) = +1 for v >= 0 and -1 for v < 0, so sgn(0) = +1. The shift
 falls on the window sample before the sign, which keeps the floor of the
 shift from biasing the taps:
@@ -127,7 +128,8 @@ shift from biasing the taps:
     w_Q[k] = sat14(w_Q[k] - (sgn(e_Q) a - sgn(e_I) b))
 
 ``step`` runs from 0 to 7. At step 7 every nonzero a and b is -1 or 0. The
-update happens at every enabled edge while ``freeze`` is 0, and a register
+update happens at every enabled edge while ``freeze`` is 0 and the symbol at
+E4 is whole, and a register
 write to a tap part wins over that edge's update of that part. With
 ``freeze`` at 1 the taps hold.
 
@@ -216,7 +218,8 @@ Three groups of registers are exempt:
 - the configuration boundary registers, the configuration registers and
   ``cfg_rdata``, whose clock gates are opened by the access itself;
 - the reference boundary register and delay line, which move at every edge;
-- ``dec_valid`` and the fill counter, which are not gated.
+- ``dec_valid``, ``err_valid``, the fill counter and the two gap flags, which
+  are not gated.
 
 Valid and fill
 ~~~~~~~~~~~~~~
@@ -224,10 +227,36 @@ Valid and fill
 The fill counter counts enabled edges after reset up to 9. ``dec_valid`` loads
 at every edge the value (``pipe_en`` and fill counter = 9), so it is 1 for
 exactly one cycle after each output register load that carries a vector
-received after reset, and 0 during stalls. The MSE monitors count only errors
-with ``dec_valid`` at 1. Every tile shares the latency and the enables of its
+received after reset, and 0 during stalls. Every tile shares the latency and the enables of its
 lane, so a lane's three bands leave together. The top's ``dec_valid`` is the
 AND of the twelve tiles' ``dec_valid``, registered with ``dec_data``.
+
+Gaps
+~~~~
+
+A gap in ``adc_valid`` loses received samples, because the far end keeps
+sending. The filter of vector c reads vectors c-2 to c, and the equalizer
+window of its symbol holds z(8c+7), z(8c+3) and z(8c-1), so a symbol depends on
+vectors c-2, c-1 and c. We call a symbol whole when those three vectors
+entered S0 at three consecutive edges after the last reset, that is, when the
+two edges before the one that loaded vector c into S0 were enabled edges too.
+After a gap, the first two symbols are not whole. Their output mixes samples
+from both sides of the gap, and their reference belongs to neither, so their
+errors must not train the taps or enter the MSE.
+
+Each symbol carries a whole flag from S0 to E4 with its vector. At E5 a symbol
+that is not whole updates no tap, and its decision and error still leave
+through the output registers. ``dec_valid`` marks every output load, as
+before, so the decisions keep one-to-one with the received vectors. The
+output ``err_valid`` is ``dec_valid`` and the whole flag together, and the MSE
+monitors count only errors with ``err_valid`` at 1. A reset counts as a gap,
+so the first two symbols after a reset, whose windows hold the cleared
+history, are not whole either.
+
+As an example, take vectors 100 and 151 on either side of a gap. The symbol of
+vector 151 reads 99, 100 and 151, and that of 152 reads 100, 151 and 152. Both
+leave with ``dec_valid`` at 1 and ``err_valid`` at 0 and leave the taps
+unchanged. The symbol of vector 153 is whole again.
 
 Clock gates
 ~~~~~~~~~~~
@@ -235,7 +264,8 @@ Clock gates
 Clock gates are ICG cells whose test enable is ``scan_en``. Every enable is
 ORed with the tile's registered reset, so a reset clears every register
 whatever ``adc_valid`` does. The tap registers' gate opens on an update
-(``pipe_en`` and not ``freeze``), on a write to a tap, or on reset.
+(``pipe_en``, not ``freeze`` and a whole symbol at E4), on a write to a tap,
+or on reset.
 
 Top function
 ------------
@@ -271,9 +301,9 @@ Decisions and MSE
 
 The output register loads at every edge, with the tiles' ``dec_sym`` packed
 into ``dec_data`` and the AND of their ``dec_valid``. Each of the twelve MSE
-monitors registers its tile's errors and ``dec_valid``, and adds
-err_i^2 + err_q^2 of each valid symbol to a 32-bit sum. After 2^N valid
-symbols (N from ``mse_window``) the sum is copied to the monitor's result, the
+monitors registers its tile's errors and ``err_valid``, and adds
+err_i^2 + err_q^2 of each valid error to a 32-bit sum. After 2^N valid
+errors (N from ``mse_window``) the sum is copied to the monitor's result, the
 window count increments and the sum restarts. Reads follow the snapshot rule
 of the interface.
 
@@ -335,7 +365,8 @@ clock.
 Reset and traffic. A sample vector on ``adc_data`` during ``rst_n`` is
 dropped. The first vector after reset is the first one with ``adc_valid`` at 1
 once ``pipe_en`` is free of the reset, and it meets a history and a window of
-zeros. The first reference symbol after reset is 0 until the generator's
+zeros. Its symbol and the next are not whole, so their errors are not valid
+and train no tap. The first reference symbol after reset is 0 until the generator's
 first step has reached the tile's delay line, and the delay line itself starts
 from zeros.
 
@@ -367,13 +398,18 @@ Tile
   H1).
 - The E1 products use the taps before the edge. The E4 edge uses ``decision``
   before the edge, and the tap update uses ``freeze`` and ``step`` before the
-  edge, with E4's error and window.
+  edge, with E4's error, window and whole flag.
 - A configuration access is captured by the configuration boundary registers
   at edge n+1 and acts at edge n+2, as the interface describes. A write to a
   tap part at an enabled edge replaces that part's update.
 - The fill counter clears on reset and increments at each enabled edge up to
   9. ``dec_valid`` loads (``pipe_en`` and fill counter = 9) at every edge that
   is not a reset edge, using the counter before the edge.
+- Gap flag G1 loads at every edge whether that edge is an enabled edge, and
+  G2 loads G1. Both clear on reset. S0's whole flag loads (G1 and G2) before
+  the edge, and moves with the vector to E4.
+- ``err_valid`` loads (``pipe_en``, fill counter = 9 and E4's whole flag) at
+  every edge that is not a reset edge, with the values before the edge.
 
 Top
 ~~~
@@ -393,9 +429,10 @@ Top
   register loads the four new bits at each step, holds otherwise, and is 0
   while ``arm`` is 1, so the tiles' delay lines fill with zeros while a start
   is armed.
-- Each MSE monitor counts the valid errors of its tile. The window starts at
-  reset and at every write to ``mse_window``, and each completed window of
-  exactly 2^N valid errors updates the result and the window count.
+- Each MSE monitor counts the errors of its tile that have ``err_valid`` at 1.
+  The window starts at reset and at every write to ``mse_window``, and each
+  completed window of exactly 2^N valid errors updates the result and the
+  window count.
 
 Floorplan and clocking
 ----------------------

@@ -100,6 +100,7 @@ module caprx
   logic [TILES-1:0] tile_dec_valid;
   logic [TILES-1:0][ERROR_PORT_BITS-1:0] tile_err_i;
   logic [TILES-1:0][ERROR_PORT_BITS-1:0] tile_err_q;
+  logic [TILES-1:0] tile_err_valid;
   logic [TILES-1:0][TILE_CHAINS-1:0] tile_scan_out;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -142,6 +143,7 @@ module caprx
         .dec_valid(tile_dec_valid[TILE]),
         .err_i(tile_err_i[TILE]),
         .err_q(tile_err_q[TILE]),
+        .err_valid(tile_err_valid[TILE]),
         .scan_en(scan_en),
         .scan_in(tile_scan_in),
         .scan_out(tile_scan_out[TILE])
@@ -291,7 +293,7 @@ module caprx
       .restart(mse_restart),
       .window_mask(window_mask),
       .snapshot(mse_snapshot[tile]),
-      .dec_valid(tile_dec_valid[tile]),
+      .err_valid(tile_err_valid[tile]),
       .err_i(tile_err_i[tile]),
       .err_q(tile_err_q[tile]),
       .result(mse_result[tile]),

@@ -1,6 +1,6 @@
 // MSE monitor of one tile.
 // The tile's errors are registered, squared in the next stage and added to a
-// 32-bit sum for every valid symbol. When the window's last symbol is added,
+// 32-bit sum for every valid error. When the window's last symbol is added,
 // the total goes to the result, the window count increments and the sum
 // restarts. A read of mse_low copies the high half and the count to the
 // snapshot, so the three words of one read sequence come from one window.
@@ -13,7 +13,7 @@ module caprx_mse_monitor
   input  logic restart,
   input  logic [14:0] window_mask,
   input  logic snapshot,
-  input  logic dec_valid,
+  input  logic err_valid,
   input  logic [ERROR_PORT_BITS-1:0] err_i,
   input  logic [ERROR_PORT_BITS-1:0] err_q,
   output logic [31:0] result,
@@ -31,13 +31,13 @@ module caprx_mse_monitor
     if (reset) begin
       valid_q <= 1'b0;
     end else begin
-      valid_q <= dec_valid;
+      valid_q <= err_valid;
     end
   end
 
   caprx_clock_gate u_error_gate (
     .clk(clk),
-    .enable(dec_valid | reset),
+    .enable(err_valid | reset),
     .test_enable(scan_en),
     .gated_clk(error_clk)
   );

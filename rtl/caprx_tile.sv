@@ -20,6 +20,7 @@ module caprx_tile
   output logic dec_valid,
   output logic [ERROR_PORT_BITS-1:0] err_i,
   output logic [ERROR_PORT_BITS-1:0] err_q,
+  output logic err_valid,
   input  logic scan_en,
   input  logic [TILE_CHAINS-1:0] scan_in,
   output logic [TILE_CHAINS-1:0] scan_out
@@ -155,6 +156,21 @@ module caprx_tile
     .err_q(err_q)
   );
 
+  // Valid, fill and whole flags
+  logic [3:0] fill_count;
+  logic whole;
+
+  caprx_tile_valid u_valid (
+    .clk(clk),
+    .scan_en(scan_en),
+    .reset(reset),
+    .pipe_en(pipe_en),
+    .fill_count(fill_count),
+    .whole(whole),
+    .dec_valid(dec_valid),
+    .err_valid(err_valid)
+  );
+
   // Tap update
   caprx_tile_taps u_taps (
     .clk(clk),
@@ -162,6 +178,7 @@ module caprx_tile
     .reset(reset),
     .pipe_en(pipe_en),
     .freeze(freeze),
+    .whole(whole),
     .step(step),
     .error_negative_i(error_negative_i),
     .error_negative_q(error_negative_q),
@@ -172,17 +189,6 @@ module caprx_tile
     .write_data(tap_write_data),
     .tap_i(tap_i),
     .tap_q(tap_q)
-  );
-
-  // Valid and fill
-  logic [3:0] fill_count;
-
-  caprx_tile_valid u_valid (
-    .clk(clk),
-    .reset(reset),
-    .pipe_en(pipe_en),
-    .fill_count(fill_count),
-    .dec_valid(dec_valid)
   );
 
   assign scan_out = '0;

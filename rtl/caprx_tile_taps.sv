@@ -1,7 +1,8 @@
-// Equalizer taps and their sign-error LMS update (E5). Each part takes
-// w - sgn(e) x (u >> step) terms, with the negation done as an inversion
-// and a carry into the same sum, and then saturates to 14 bits. A register
-// write to a part replaces that edge's update of the part.
+// Equalizer taps and their sign-error LMS update (E5), skipped for a symbol
+// that is not whole. Each part takes w - sgn(e) x (u >> step) terms, with the
+// negation done as an inversion and a carry into the same sum, and then
+// saturates to 14 bits. A register write to a part replaces that edge's
+// update of the part.
 module caprx_tile_taps
   import caprx_pkg::*;
 (
@@ -10,6 +11,7 @@ module caprx_tile_taps
   input  logic reset,
   input  logic pipe_en,
   input  logic freeze,
+  input  logic whole,
   input  logic [STEP_BITS-1:0] step,
   input  logic error_negative_i,
   input  logic error_negative_q,
@@ -32,7 +34,7 @@ module caprx_tile_taps
   logic [SUM_BITS-1:0] keep_i;
   logic [SUM_BITS-1:0] keep_q;
 
-  assign update = pipe_en & ~freeze;
+  assign update = pipe_en & ~freeze & whole;
   assign positive_i = ~error_negative_i;
   assign positive_q = ~error_negative_q;
 

@@ -96,7 +96,7 @@ place_group [concat cfg_sel cfg_we [port_names cfg_addr*] [port_names cfg_wdata*
 # North edge, west to east
 place_group [port_names cfg_rdata*] 0.02 0.30 north
 place_group [concat [port_names dec_sym*] dec_valid] 0.40 0.58 north
-place_group [concat [port_names err_i*] [port_names err_q*]] 0.66 0.98 north
+place_group [concat [port_names err_i*] [port_names err_q*] err_valid] 0.66 0.98 north
 
 # Chain ends, one per quarter
 foreach fraction $quarters input [port_names scan_in*] output [port_names scan_out*] {
