@@ -74,7 +74,7 @@
       "+test=bridge_main +seed=3",
       "+test=bridge_main +seed=7",
       "+test=bridge_ring +seed=4",
-      "+test=bridge_ring +seed=9",
+      "+test=bridge_ring +seed=9 +read_back",
       "+test=dac +seed=5",
       "+test=stalls +seed=6",
       "+test=stalls +seed=11"

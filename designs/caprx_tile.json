@@ -26,7 +26,8 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "plusargs": ["+case=tile_workload", "+case=tile_train", "+case=tile_stalls", "+case=tile_config",
-                 "+case=tile_reset", "+case=tile_saturation", "+case=tile_random"]
+                 "+case=tile_reset", "+case=tile_saturation", "+case=tile_random", "+case=tile_gaps",
+                 "+case=tile_tap_write"]
   },
   "spec": "doc/specification.rst",
   "model": "model/caprx_model.py",

@@ -156,25 +156,29 @@ class Tile:
         # Reference boundary register R0 and delay line D1 to D31
         self.ref_line = [0] * REF_ENTRIES
 
-        # Pipeline, from S0 to the output registers
-        self.s0 = (ZERO_VECTOR, 0)
+        # Pipeline, from S0 to the output registers. Every stage carries the
+        # reference and the whole flag of its symbol as its last two fields.
+        self.s0 = (ZERO_VECTOR, 0, 0)
         self.history1 = ZERO_VECTOR
         self.history2 = ZERO_VECTOR
-        self.s1 = (0, 0, 0, 0, 0)
-        self.s2 = (0, 0, 0, 0, 0)
-        self.s3 = (0, 0, 0, 0, 0)
-        self.e0 = (ZERO_WINDOW, 0)
-        self.e1 = (0, 0, ZERO_WINDOW, 0)
+        self.s1 = (0, 0, 0, 0, 0, 0)
+        self.s2 = (0, 0, 0, 0, 0, 0)
+        self.s3 = (0, 0, 0, 0, 0, 0)
+        self.e0 = (ZERO_WINDOW, 0, 0)
+        self.e1 = (0, 0, ZERO_WINDOW, 0, 0)
         self.e2 = self.e1
         self.e3 = self.e1
-        self.e4 = (0, 0, 0, ZERO_WINDOW)
+        self.e4 = (0, 0, 0, ZERO_WINDOW, 0)
         self.dec_sym = 0
         self.err_i = 0
         self.err_q = 0
 
-        # Ungated valid logic
+        # Ungated valid logic and gap flags
         self.fill = 0
         self.dec_valid = 0
+        self.err_valid = 0
+        self.gap1 = 0
+        self.gap2 = 0
 
         # Taps before and after the last update, for the case generator
         self.last_update = None
@@ -237,31 +241,36 @@ class Tile:
         self.ref_line = [ref_sym] + self.ref_line[:-1]
 
         self.dec_valid = int(bool(pipe_en) and self.fill == FILL_DEPTH)
+        self.err_valid = int(self.dec_valid and self.e4[4])
         self.last_update = None
+        whole = int(self.gap1 and self.gap2)
+        self.gap2 = self.gap1
+        self.gap1 = int(bool(pipe_en))
         if pipe_en:
             self.fill = min(self.fill + 1, FILL_DEPTH)
-            self.advance(tuple(samples), selected)
+            self.advance(tuple(samples), selected, whole)
 
         # A write acts after the update, so it wins on the part it names
         if access is not None and access[0]:
             self.write(access[1], access[2])
 
-    def advance(self, samples, reference):
+    def advance(self, samples, reference, whole):
         # E1 products use the taps before the edge
-        window, e0_ref = self.e0
+        window, e0_ref, e0_whole = self.e0
         y_i, y_q = equalizer_output(window[0], window[1], self.taps_i, self.taps_q)
-        e1 = (y_i, y_q, window, e0_ref)
+        e1 = (y_i, y_q, window, e0_ref, e0_whole)
 
-        # E5: tap update and output registers
-        error_i, error_q, code, e4_window = self.e4[1], self.e4[2], self.e4[0], self.e4[3]
-        if not self.freeze:
+        # E5: tap update and output registers. A symbol that is not whole
+        # trains no tap.
+        code, error_i, error_q, e4_window, e4_whole = self.e4
+        if not self.freeze and e4_whole:
             self.update_taps(error_i, error_q, e4_window)
         self.dec_sym = code
         self.err_i = sat8(error_i)
         self.err_q = sat8(error_q)
 
         # E4: slicer and error
-        y3_i, y3_q, window3, ref3 = self.e3
+        y3_i, y3_q, window3, ref3, whole3 = self.e3
         level_i = slice_level(y3_i)
         level_q = slice_level(y3_q)
         if self.decision:
@@ -271,31 +280,31 @@ class Tile:
             ref_i, ref_q = symbol_levels(ref3)
             target_i = 32 * ref_i
             target_q = 32 * ref_q
-        self.e4 = (symbol_code(level_i, level_q), y3_i - target_i, y3_q - target_q, window3)
+        self.e4 = (symbol_code(level_i, level_q), y3_i - target_i, y3_q - target_q, window3, whole3)
         self.e3 = self.e2
         self.e2 = self.e1
         self.e1 = e1
 
         # E0: two new samples enter the window
-        z3_i, z3_q, z7_i, z7_q, ref_s3 = self.s3
+        z3_i, z3_q, z7_i, z7_q, ref_s3, whole_s3 = self.s3
         old_i, old_q = window
         new_window = ((z7_i, z3_i) + old_i[:EQ_TAPS - 2], (z7_q, z3_q) + old_q[:EQ_TAPS - 2])
-        self.e0 = (new_window, ref_s3)
+        self.e0 = (new_window, ref_s3, whole_s3)
 
         # S3: rounded and saturated filter outputs
-        sum3_i, sum3_q, sum7_i, sum7_q, ref_s2 = self.s2
+        sum3_i, sum3_q, sum7_i, sum7_q, ref_s2, whole_s2 = self.s2
         self.s3 = (filter_output(sum3_i), filter_output(sum3_q),
-                   filter_output(sum7_i), filter_output(sum7_q), ref_s2)
+                   filter_output(sum7_i), filter_output(sum7_q), ref_s2, whole_s2)
         self.s2 = self.s1
 
         # S1: filter sums over the vector and its two predecessors
-        vector, ref_s0 = self.s0
-        self.s1 = self.filter_sums(vector) + (ref_s0,)
+        vector, ref_s0, whole_s0 = self.s0
+        self.s1 = self.filter_sums(vector) + (ref_s0, whole_s0)
         self.history2 = self.history1
         self.history1 = vector
 
-        # S0
-        self.s0 = (samples, reference)
+        # S0, whole when the two edges before were enabled edges too
+        self.s0 = (samples, reference, whole)
 
     def filter_sums(self, vector):
         # x[8c-16] to x[8c+7], so x[8c+j] is at index 16+j
@@ -327,7 +336,7 @@ class Tile:
         self.last_update = (before, (tuple(self.taps_i), tuple(self.taps_q)))
 
     def outputs(self):
-        return (self.dec_valid, self.dec_sym, self.err_i, self.err_q, self.cfg_rdata)
+        return (self.dec_valid, self.err_valid, self.dec_sym, self.err_i, self.err_q, self.cfg_rdata)
 
 
 class TileInput:
@@ -353,7 +362,7 @@ class TileInput:
 
 
 def expect_word(tile):
-    return (tile.dec_valid << 39 | int(tile.checked) << 38 | tile.dec_sym << 32
+    return (tile.dec_valid << 39 | int(tile.checked) << 38 | tile.err_valid << 37 | tile.dec_sym << 32
             | (tile.err_i & 0xFF) << 24 | (tile.err_q & 0xFF) << 16 | tile.cfg_rdata)
 
 
@@ -457,7 +466,7 @@ class Top:
         packed = 0
         for t, tile in enumerate(self.tiles):
             packed |= tile.dec_sym << (4 * t)
-            if tile.dec_valid:
+            if tile.err_valid:
                 self.monitors[t].add(tile.err_i, tile.err_q)
         self.dec_data = packed
         self.dec_valid = int(all_valid)

@@ -209,6 +209,7 @@ class TileBench:
         self.lines = []
         self.expect = []
         self.valid = []
+        self.error_valid = []
 
     @property
     def now(self):
@@ -230,6 +231,7 @@ class TileBench:
         self.expect.append(model.expect_word(self.tile))
         if self.tile.dec_valid:
             self.valid.append((n, self.tile.dec_sym, self.tile.err_i, self.tile.err_q))
+            self.error_valid.append(self.tile.err_valid)
 
     def reset(self, cycles, pipe_en=0, settle=True):
         for _ in range(cycles):
@@ -254,9 +256,33 @@ class TileBench:
         return len(self.valid)
 
 
+def decided_vectors(lines):
+    """The cycle and the whole flag of each decided vector, in decision order, from the stimulus alone.
+
+    Line n is sampled at edge n+1, which clears the tile when rst_n was 0 in
+    line n-1. A vector is whole when the two edges before the one that took
+    it into S0 were enabled edges of the same reset period. Its decision
+    leaves 9 enabled edges later, so each reset drops the last 9 vectors of
+    its period.
+    """
+    decided = []
+    period = []
+    enabled = []
+    for n, line in enumerate(lines):
+        if n > 0 and not lines[n - 1].rst_n:
+            decided += period[:max(len(period) - model.FILL_DEPTH, 0)]
+            period = []
+            enabled = []
+            continue
+        enabled.append(bool(line.pipe_en))
+        if line.pipe_en:
+            period.append((n, len(enabled) >= 3 and enabled[-2] and enabled[-3]))
+    return decided + period[:max(len(period) - model.FILL_DEPTH, 0)]
+
+
 def vector_cycles(bench):
     """The cycle in which each decided vector was on smp_data, in decision order."""
-    return [n for n, line in enumerate(bench.lines) if line.pipe_en and line.rst_n]
+    return [n for n, _ in decided_vectors(bench.lines)]
 
 
 def clean_decisions(valid_cycles):
@@ -295,6 +321,12 @@ class TileCase:
         self.name = name
         self.bench = bench
         self.note = note
+        # The model's err_valid must follow the gap rule worked from the stimulus
+        whole = [flag for _, flag in decided_vectors(bench.lines)]
+        seen = [bool(flag) for flag in bench.error_valid]
+        if whole != seen:
+            first = next((k for k, (a, b) in enumerate(zip(whole, seen)) if a != b), min(len(whole), len(seen)))
+            raise AssertionError(f"tile_{name}: err_valid of decision {first} differs from the gap rule")
 
     def write(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
@@ -747,6 +779,107 @@ def tile_random():
     return TileCase("random", bench)
 
 
+def tile_gaps():
+    band = 0
+    cycles = 10000
+    delay = 8
+    line = (0.12, 1.0, -0.1)
+    vectors, stream, lane = training_lane(band, cycles, 0x2C4D, 91, line, 1, delay)
+    references = [int(stream[m]) for m in range(cycles)]
+    bench = TileBench(vectors, references)
+    bench.reset(2)
+    bench.configure(mf_writes(band) + [(model.REF_DELAY, delay - 1), (model.CONTROL, control(step=3))])
+
+    # Gaps of 1, 2, 3 and many cycles, each after a run long enough for the
+    # whole symbols between them to train
+    def gap_round(pause):
+        for gap in (1, 2, 3, 1, 17, 2, 1, 3):
+            bench.run(pause)
+            bench.run(gap, pipe_en=0)
+        bench.run(pause)
+        bench.run(300, pipe_en=0)
+        # Gaps shorter than the three vectors of a window, back to back
+        for pattern in ((1, 1), (2, 1), (1, 2), (3, 1)):
+            for valid, stalled in (pattern,) * 6:
+                bench.run(valid)
+                bench.run(stalled, pipe_en=0)
+            bench.run(pause)
+
+    gap_round(140)
+    bench.access([read(model.EQ_TAP + part) for part in range(2 * model.EQ_TAPS)], pipe_en=1)
+
+    # A reset in traffic, and training again from the reset taps
+    bench.reset(1, pipe_en=1, settle=False)
+    bench.cycle(pipe_en=1)
+    bench.configure(mf_writes(band) + [(model.REF_DELAY, delay - 1), (model.CONTROL, control(step=3))], pipe_en=1)
+    gap_round(140)
+    gap_round(140)
+    bench.run(600)
+
+    # Decision-directed, with the same gaps
+    switch = bench.now
+    bench.access([write(model.CONTROL, control(decision=1, step=4))], pipe_en=1)
+    gap_round(120)
+    bench.access([read(model.EQ_TAP + part) for part in range(2 * model.EQ_TAPS)], pipe_en=1)
+    bench.run(cycles - bench.now - 24)
+    bench.run(24, pipe_en=0)
+
+    unwhole = len(bench.error_valid) - sum(bench.error_valid)
+    before, training, directed, errors, total = training_figures(bench, stream, delay, switch)
+    note = (f"{unwhole} errors not valid, MSE {before:.1f} dB at start, {training:.1f} dB after training, "
+            f"{directed:.1f} dB decision-directed, symbol errors {errors}/{total}, converter rms {lane.rms:.1f}")
+    return TileCase("gaps", bench, note)
+
+
+def tile_tap_write():
+    band = 1
+    cycles = 3600
+    delay = 5
+    line = (-0.1, 1.0, 0.12)
+    vectors, stream, lane = training_lane(band, cycles, 0x6A17, 93, line, 1, delay)
+    references = [int(stream[m]) for m in range(cycles)]
+    bench = TileBench(vectors, references)
+    bench.reset(2)
+    bench.configure(mf_writes(band) + [(model.REF_DELAY, delay - 1), (model.CONTROL, control(step=3))])
+    bench.run(1200)
+
+    # One write to one tap part in traffic, then no access for a while. The
+    # part must adapt away from the written value: every read that follows
+    # differs from the write and from the read before it.
+    def write_and_watch(address, offset, pipe_en):
+        index = (address - model.EQ_TAP) >> 1
+        taps = bench.tile.taps_q if address & 1 else bench.tile.taps_i
+        written = model.sat14(taps[index] + offset)
+        bench.cycle(pipe_en=pipe_en, access=write(address, written))
+        if not pipe_en:
+            bench.run(3, pipe_en=0)
+        seen = [written]
+        for _ in range(4):
+            bench.run(90)
+            bench.cycle(pipe_en=1, access=read(address))
+            bench.cycle(pipe_en=1)
+            seen.append(model.to_signed(bench.tile.cfg_rdata, 16))
+        assert all(a != b for a, b in zip(seen, seen[1:])), f"tap {address:#x} did not adapt after the write: {seen}"
+        assert abs(seen[-1] - seen[0]) > 64, f"tap {address:#x} stayed near the written value: {seen}"
+        watched.append(f"{address:#04x}: " + " ".join(str(v) for v in seen))
+
+    watched = []
+
+    # Training: a side tap's imaginary part and the centre's real part
+    write_and_watch(model.EQ_TAP + 1, 700, 1)
+    write_and_watch(model.EQ_TAP + 2 * model.CENTRE_TAP, -600, 1)
+    bench.run(200)
+
+    # Decision-directed: the last tap's real part, written in traffic and in a stall
+    bench.access([write(model.CONTROL, control(decision=1, step=3))], pipe_en=1)
+    bench.run(200)
+    write_and_watch(model.EQ_TAP + 2 * (model.EQ_TAPS - 1), 500, 1)
+    write_and_watch(model.EQ_TAP + 2 * model.CENTRE_TAP + 1, -500, 0)
+    bench.run(cycles - bench.now - 20)
+    bench.run(20, pipe_en=0)
+    return TileCase("tap_write", bench, "written then read " + ", ".join(watched))
+
+
 # Top cases
 
 class TopCase:
@@ -983,8 +1116,52 @@ def top_train():
     return case
 
 
-TILE_CASES = [tile_workload, tile_train, tile_stalls, tile_config, tile_reset, tile_saturation, tile_random]
-TOP_CASES = [top_workload, top_train]
+def top_gaps():
+    case = TopCase("gaps")
+    cycles = 2600
+    first_valid = 6
+    far_state = 0x1B7E
+    stream = SymbolStream.prbs(far_state, -64, cycles + 128)
+    lanes = [top_lane(lane, [stream] * model.BANDS, cycles, 700 + lane, train_delays(lane))
+             for lane in range(model.LANES)]
+
+    # Training from the reset taps, with windows of 32 valid errors so that
+    # many windows complete between the gaps
+    load, _ = model.prbs_advance(far_state, 4 * (first_valid + 1 + 64))
+    case.configure(model.TOP_TARGET, model.PRBS_CONTROL, 3)
+    case.configure(model.TOP_TARGET, model.PRBS_STATE, load)
+    case.configure(model.TOP_TARGET, model.MSE_WINDOW, 5)
+    top_filters(case)
+    for lane in range(model.LANES):
+        for band in range(model.BANDS):
+            case.configure(model.BANDS * lane + band, model.REF_DELAY, TRAIN_REF_DELAYS[lane][band])
+    case.configure(model.BROADCAST_TARGET, model.CONTROL, control(step=2))
+
+    # Random runs and gaps. Most gaps are 1 to 3 cycles, shorter than the
+    # three vectors of a window, and some are long.
+    rng = np.random.RandomState(97)
+    pattern = [0] * first_valid
+    while len(pattern) < cycles - 40:
+        pattern += [1] * int(rng.choice([1, 2, 3, 5, 8, 20, 60]))
+        gap = int(rng.choice([1, 1, 1, 2, 2, 3, 7, 30]))
+        pattern += [0] * gap
+    pattern = pattern[:cycles - 40] + [1] * 28 + [0] * 12
+
+    for valid in pattern:
+        case.step(valid, [lanes[lane][0][len(case.stim)] for lane in range(model.LANES)])
+    case.finish()
+
+    valid_errors = [monitor.windows * 32 + monitor.seen for monitor in case.top.monitors]
+    decisions = len(case.top.decisions)
+    end = top_figures(case, cycles - 800, cycles)
+    case.note = (f"{sum(pattern)} vectors in {cycles} cycles, {min(valid_errors)} to {max(valid_errors)} valid "
+                 f"errors of {decisions} per tile, MSE {end[0]:.1f} to {end[1]:.1f} dB at the end")
+    return case
+
+
+TILE_CASES = [tile_workload, tile_train, tile_stalls, tile_config, tile_reset, tile_saturation, tile_random,
+              tile_gaps, tile_tap_write]
+TOP_CASES = [top_workload, top_train, top_gaps]
 
 
 def main():

@@ -72,6 +72,87 @@ inputs = [model.TileInput(rst_n=0), model.TileInput()] + [model.TileInput(pipe_e
 _, words = model.run_tile(inputs)
 check("first dec_valid", [n for n, w in enumerate(words) if w >> 39], [11, 12, 13])
 
+# Whole symbols. Each run gives the vector numbers whose symbols leave with
+# err_valid at 0, counting the vectors received after the reset from 0.
+def unwhole_vectors(valid_pattern, freeze=1, step=4, samples=(5, -3, 7, 1, -6, 2, 4, -1)):
+    tile = model.Tile()
+    tile.reset_sampled = 0
+    tile.step(1, 0, 0, 0, model.ZERO_VECTOR, 0, 0, 0)
+    tile.freeze = freeze
+    tile.step_shift = step
+    tile.mf_i[0] = 10
+    tile.mf_q[1] = -7
+    decided = 0
+    unwhole = []
+    steady = []
+    for pipe_en in list(valid_pattern) + [1] * 12:
+        taps = (tuple(tile.taps_i), tuple(tile.taps_q))
+        tile.step(1, pipe_en, 0, 0, samples, 3, 0, 0)
+        moved = taps != (tuple(tile.taps_i), tuple(tile.taps_q))
+        if tile.err_valid and not tile.dec_valid:
+            unwhole.append("err_valid without dec_valid")
+        if tile.dec_valid:
+            if not tile.err_valid:
+                unwhole.append(decided)
+                steady.append(not moved and tile.last_update is None)
+            elif not freeze:
+                steady.append(moved)
+            decided += 1
+    return unwhole, all(steady)
+
+
+for gap in (1, 2, 3, 40):
+    pattern = [1] * 30 + [0] * gap + [1] * 30
+    check(f"gap of {gap}: not whole", unwhole_vectors(pattern)[0], [0, 1, 30, 31])
+check("no gap: only the two after reset", unwhole_vectors([1] * 60)[0], [0, 1])
+check("gaps two vectors apart", unwhole_vectors([1] * 20 + [0, 1, 1, 0] + [1] * 20)[0], [0, 1, 20, 21, 22, 23])
+check("gaps one vector apart", unwhole_vectors([1] * 20 + [0, 1, 0] + [1] * 20)[0], [0, 1, 20, 21, 22])
+check("every other cycle", unwhole_vectors([1, 0] * 12)[0], list(range(14)))
+
+# The example of the specification: vectors 100 and 151 on either side of a gap
+pattern = [1] * 101 + [0] * 50 + [1] * 20
+check("vectors 100 and 151", unwhole_vectors(pattern)[0], [0, 1, 101, 102])
+
+# Adapting taps: a symbol that is not whole leaves them as they were, and a
+# whole one moves them (step 0 with a nonzero window)
+unwhole, steady = unwhole_vectors([1] * 30 + [0] + [1] * 20 + [0] * 3 + [1] * 20, freeze=0, step=0)
+check("adapting, not whole", unwhole, [0, 1, 30, 31, 50, 51])
+check("taps held for symbols that are not whole, moved for whole ones", steady, True)
+
+# A reset in traffic is a gap too
+tile = model.Tile()
+tile.reset_sampled = 0
+tile.step(1, 0, 0, 0, model.ZERO_VECTOR, 0, 0, 0)
+flags = []
+for n in range(70):
+    rst_n = 0 if n == 30 else 1
+    # rst_n low in cycle 30 clears the tile at the edge that ends cycle 31
+    if n == 31:
+        before_reset = len(flags)
+    tile.step(rst_n, 1, 0, 0, model.ZERO_VECTOR, 0, 0, 0)
+    if tile.dec_valid:
+        flags.append(tile.err_valid)
+check("after a reset in traffic", [n for n, flag in enumerate(flags) if not flag],
+      [0, 1, before_reset, before_reset + 1])
+
+# Tile latency: err_valid two cycles after the first dec_valid
+inputs = [model.TileInput(rst_n=0), model.TileInput()] + [model.TileInput(pipe_en=1) for _ in range(14)]
+_, words = model.run_tile(inputs)
+check("first err_valid", [n for n, w in enumerate(words) if w >> 37 & 1], [13, 14, 15])
+
+# Top: the MSE monitors count the errors with err_valid only
+top = model.Top()
+top.write(model.TOP_TARGET, model.MSE_WINDOW, 2)
+pattern = [0] * 3 + [1] * 20 + [0] * 2 + [1] * 10 + [0] + [1] * 13 + [0] * 20
+valid_errors = 0
+for valid in pattern:
+    valid_errors += top.tiles[0].err_valid
+    top.step(valid, [(1, 2, 3, 4, 5, 6, 7, 8)] * model.LANES)
+# 43 vectors, 9 of them still in the tiles, and 6 not whole
+check("valid errors at the top", valid_errors, 43 - 9 - 6)
+check("MSE windows of 4", top.monitors[0].windows, 7)
+check("MSE errors left in the open window", top.monitors[0].seen, 0)
+
 # Top: latency from adc_data to dec_data, and the reference that meets a vector
 top = model.Top()
 top.write(model.TOP_TARGET, model.PRBS_CONTROL, 3)

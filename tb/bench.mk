@@ -15,12 +15,12 @@ design_files = $(if $(wildcard designs/$(1).json),$(shell $(PYTHON) -c 'import j
 # Tile
 TILE_RTL := $(call design_files,caprx_tile,rtl/caprx_pkg.sv rtl/caprx_clock_gate.sv rtl/caprx_sync2.sv $(wildcard rtl/caprx_tile*.sv))
 TILE_BENCH := tb/models/icg_asap7.sv $(wildcard tb/caprx_tile_tb_*.sv) tb/caprx_tile_tb.sv
-TILE_RUNS ?= +case=tile_workload +case=tile_train +case=tile_stalls +case=tile_config +case=tile_reset +case=tile_saturation +case=tile_random
+TILE_RUNS ?= +case=tile_workload +case=tile_train +case=tile_stalls +case=tile_config +case=tile_reset +case=tile_saturation +case=tile_random +case=tile_gaps +case=tile_tap_write
 
 # Top
 TOP_RTL := $(call design_files,caprx,rtl/caprx_pkg.sv $(filter-out rtl/caprx_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_BENCH := tb/models/icg_asap7.sv $(wildcard tb/caprx_tb_*.sv) tb/caprx_tb.sv
-TOP_RUNS ?= +test=workload +test=train +test=ring,+seed=1 +test=ring,+seed=6 +test=resets,+seed=2 +test=bridge_main,+seed=3 +test=bridge_main,+seed=7 +test=bridge_ring,+seed=4 +test=bridge_ring,+seed=9 +test=dac,+seed=5 +test=stalls,+seed=6 +test=stalls,+seed=11
+TOP_RUNS ?= +test=workload +test=train +test=ring,+seed=1 +test=ring,+seed=6 +test=resets,+seed=2 +test=bridge_main,+seed=3 +test=bridge_main,+seed=7 +test=bridge_ring,+seed=4 +test=bridge_ring,+seed=9,+read_back +test=dac,+seed=5 +test=stalls,+seed=6 +test=stalls,+seed=11
 
 # Other helpers that a design instantiates are found in rtl/ by module name.
 $(BENCH_DIR)/caprx_tile/caprx_tile_tb: $(TILE_RTL) $(TILE_BENCH) $(wildcard rtl/*.sv)

@@ -78,6 +78,7 @@ module caprx_tb;
   real ring_phase_ns = 0.0;
   int watchdog_cycles = 20000;
   int errors = 0;
+  bit read_back = 1'b0;
   bit dac_traffic = 1'b1;
 
   // Inputs change a tenth of a period after the clock edge. A change made at
@@ -575,7 +576,7 @@ module caprx_tb;
     load_case(name);
     if (!case_loaded)
       return;
-    watchdog_cycles = 2 * stim_count + 100 * config_count + 400 * gap_count + 20000;
+    watchdog_cycles = clk_cycle + 2 * stim_count + 100 * config_count + 400 * gap_count + 20000;
     power_up();
     configure();
 
@@ -770,9 +771,11 @@ module caprx_tb;
   endfunction
 
   // Run in training mode straight after a reset, with no mse_window write, so
-  // the first window is 2^10 valid symbols. The generator is held, and a state
-  // written while it holds must not move the held symbol: the state is chosen
-  // so that its next symbol differs.
+  // the first window is 2^10 valid errors. The first two symbols after the
+  // reset are not whole and leave no valid error, so the window needs two
+  // decisions more. The generator is held, and a state written while it holds
+  // must not move the held symbol: the state is chosen so that its next symbol
+  // differs.
   task automatic held_reference_window();
     localparam int WINDOW = 1 << 10;
     logic [LANES*VECTOR_BITS-1:0] level_vector;
@@ -799,19 +802,19 @@ module caprx_tb;
     write_reg(4'(TOP_TARGET), 8'h01, 16'(load));
     expected_sum = 32'(WINDOW * reference_energy(held));
 
-    // One symbol short of the window
+    // One valid error short of the window
     emitted_before = emitted_decisions;
-    repeat (WINDOW - 1 + TILE_LATENCY) drive_vector(level_vector);
+    repeat (WINDOW + 1 + TILE_LATENCY) drive_vector(level_vector);
     drive_gap(16);
-    if (emitted_decisions - emitted_before != WINDOW - 1)
+    if (emitted_decisions - emitted_before != WINDOW + 1)
       fail($sformatf("%0d decisions after the reset, expected %0d", emitted_decisions - emitted_before,
-                     WINDOW - 1));
+                     WINDOW + 1));
     for (int t = 0; t < TILES; t++) begin
       read_reg(4'(TOP_TARGET), 8'(8'h10 + 4 * t), data);
-      expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * t), 16'h0000, "mse_count one symbol before the first window ends");
+      expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * t), 16'h0000, "mse_count one error before the first window ends");
     end
 
-    // The last symbol of the window
+    // The last error of the window, from a vector that came before the gap
     drive_vector(level_vector);
     drive_gap(16);
     for (int t = 0; t < TILES; t++) begin
@@ -820,8 +823,266 @@ module caprx_tb;
       expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * t), 16'h0001, "mse_count of the first window");
     end
     expect_reg(4'(TOP_TARGET), 8'h01, 16'(load), "prbs_state held with enable at 0");
-    $display("held reference %h: first window of %0d symbols summed to %0d in every tile", held, WINDOW,
+    $display("held reference %h: first window of %0d errors summed to %0d in every tile", held, WINDOW,
              expected_sum);
+  endtask
+
+  // Register images of the tiles, for read-back of whole tiles
+  logic [15:0] tile_image [TILES][64];
+
+  function automatic void reset_tile_images();
+    for (int t = 0; t < TILES; t++)
+      for (int a = 0; a < 64; a++)
+        tile_image[t][a] = tile_listed(8'(a)) ? tile_reset_value(8'(a)) : 16'h0000;
+  endfunction
+
+  function automatic bit tile_writable(input int address);
+    return tile_listed(8'(address)) && address != 8'h32;
+  endfunction
+
+  // A value for a register that differs from its image. The control word
+  // keeps freeze at 1, so the taps hold whatever the traffic does.
+  function automatic logic [15:0] new_tile_value(input int tile, input int address, input int round);
+    logic [15:0] value;
+    for (int k = 0; k < 8; k++) begin
+      value = 16'((tile * 64 + address) * 7919 + (round + k) * 104729);
+      if (address == 8'h30)
+        value = value | 16'h0001;
+      if (tile_written(8'(address), value) !== tile_image[tile][address])
+        break;
+    end
+    return value;
+  endfunction
+
+  // Read every listed register of a tile. The one at loose_address may hold
+  // its image or the alternative value, and every other one its image.
+  task automatic check_tile_image(input int tile, input int loose_address, input logic [15:0] alternative,
+                                  input string what);
+    for (int a = 0; a < 8'h34; a++) begin
+      logic [15:0] data;
+      if (!tile_listed(8'(a)))
+        continue;
+      read_reg(4'(tile), 8'(a), data);
+      if (a == loose_address && data === alternative) begin
+        tile_image[tile][a] = data;
+      end else if (data !== tile_image[tile][a]) begin
+        fail($sformatf("%s: tile %0d address %h reads %h, expected %h%s", what, tile, a, data, tile_image[tile][a],
+                       a == loose_address ? $sformatf(" or %h", alternative) : ""));
+        tile_image[tile][a] = data;
+      end
+    end
+  endtask
+
+  // ring_rst_n alone while the clk half of the bridge carries a tile write,
+  // at every clk offset from the last request byte to the response, each
+  // followed by a read-back of the whole tile and of both its neighbours.
+  // The written register holds the old or the new value, and no other one
+  // changes. The register is then written again, so that a later repeat of
+  // the interrupted write would show at the next read-back.
+  task automatic ring_reset_read_back();
+    int centre;
+    int latency;
+    int first_offset;
+    int last_offset;
+    int writable [$];
+    int made = 0;
+    int kept = 0;
+
+    centre = 1 + seed % (TILES - 2);
+    reset_tile_images();
+    for (int a = 0; a < 8'h34; a++)
+      if (tile_writable(a))
+        writable.push_back(a);
+
+    // Every register of the three tiles away from its reset value
+    for (int t = centre - 1; t <= centre + 1; t++) begin
+      foreach (writable[i]) begin
+        logic [15:0] value;
+        value = new_tile_value(t, writable[i], 0);
+        write_reg(4'(t), 8'(writable[i]), value);
+        tile_image[t][writable[i]] = tile_written(8'(writable[i]), value);
+      end
+    end
+    for (int t = centre - 1; t <= centre + 1; t++)
+      check_tile_image(t, -1, 16'h0000, "image before the sweep");
+    write_reg(4'(centre), 8'h31, tile_image[centre][8'h31]);
+    latency = u_ring.last_latency;
+
+    // The fourth request byte is sampled 4 ring cycles after the frame starts,
+    // which flips the request toggle, and the response starts latency ring
+    // cycles later, once the acknowledge is back.
+    first_offset = 4 * 4 - 2;
+    last_offset = 4 * (4 + latency) + 2;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      int address;
+      logic [15:0] value;
+      logic [15:0] written;
+      bit answered;
+      logic [1:0] status;
+      logic [15:0] rdata;
+      realtime first_time;
+      int end_clk;
+
+      address = writable[(offset * 7) % writable.size()];
+      value = new_tile_value(centre, address, offset);
+      written = tile_written(8'(address), value);
+      u_ring.allow_truncated = 1'b1;
+      @(posedge ring_clk);
+      fork
+        u_ring.access(1'b1, 4'(centre), 8'(address), value, 4, 1'b1, answered, status, rdata, first_time, end_clk);
+        begin
+          repeat (offset) @(posedge clk);
+          hold_reset(1'b0, 1'b1, MIN_RESET_CYCLES);
+        end
+      join
+      u_ring.allow_truncated = 1'b0;
+      repeat (8) @(posedge ring_clk);
+      u_ring.expect_silence(4, $sformatf("read-back offset %0d", offset));
+      if (answered && status != 2'd0)
+        fail($sformatf("read-back offset %0d: status %0d with rst_n high", offset, status));
+      if (answered)
+        tile_image[centre][address] = written;
+
+      for (int t = centre - 1; t <= centre + 1; t++)
+        check_tile_image(t, t == centre ? address : -1, written, $sformatf("read-back offset %0d", offset));
+      if (tile_image[centre][address] === written)
+        made++;
+      else
+        kept++;
+
+      value = new_tile_value(centre, address, offset + 1000);
+      write_reg(4'(centre), 8'(address), value);
+      tile_image[centre][address] = tile_written(8'(address), value);
+    end
+    for (int t = centre - 1; t <= centre + 1; t++)
+      check_tile_image(t, -1, 16'h0000, "read-back after the sweep");
+    $display("ring reset read-back: tiles %0d to %0d, offsets %0d to %0d clk cycles, latency %0d, %0d writes made, %0d kept the old value",
+             centre - 1, centre + 1, first_offset, last_offset, latency, made, kept);
+    if (made == 0 || kept == 0)
+      fail("the read-back sweep did not give both outcomes of the interrupted write");
+  endtask
+
+  // rst_n alone during back-to-back ring requests to three tiles and the
+  // top. The node answers every request: status 0 before the reset acts, 3
+  // for the one in flight, 1 until the release has reached the ring side,
+  // then 0 again. Afterwards every register of the three tiles holds its
+  // reset value or the value of a write taken after the release.
+  task automatic main_reset_in_traffic(input int reset_cycles, input int delay_cycles);
+    int centre;
+    bit reset_done = 1'b0;
+    int after_release = 0;
+    int count = 0;
+    int seen [4] = '{0, 0, 0, 0};
+    int phase = 0;
+    realtime fall;
+    realtime released;
+    logic [15:0] window_image;
+    bit record_write [$];
+    int record_target [$];
+    int record_address [$];
+    logic [15:0] record_value [$];
+    realtime record_sample [$];
+    realtime record_first [$];
+    logic [1:0] record_status [$];
+
+    centre = 1 + (seed + 5) % (TILES - 2);
+    fork
+      while (!reset_done || after_release < 6) begin
+        bit write;
+        int target;
+        int address;
+        logic [15:0] value;
+        bit answered;
+        logic [1:0] status;
+        logic [15:0] rdata;
+        realtime first_time;
+        int end_clk;
+
+        write = count % 5 != 4;
+        target = count % 4 == 3 ? TOP_TARGET : centre - 1 + count % 3;
+        if (target == TOP_TARGET)
+          address = write ? 8'h02 : 8'h00;
+        else
+          address = write ? (count * 11) % 8'h32 : 8'h32;
+        if (target != TOP_TARGET && !tile_writable(address))
+          address = 8'h31;
+        value = target == TOP_TARGET ? 16'(1 + count % 9) : new_tile_value(target, address, count);
+        u_ring.access(write, 4'(target), 8'(address), value, 4, 1'b0, answered, status, rdata, first_time, end_clk);
+        record_write.push_back(write);
+        record_target.push_back(target);
+        record_address.push_back(address);
+        record_value.push_back(value);
+        record_sample.push_back(u_ring.frame_sample_time);
+        record_first.push_back(first_time);
+        record_status.push_back(status);
+        if (reset_done && answered && status == 2'd0)
+          after_release++;
+        count++;
+      end
+      begin
+        repeat (delay_cycles) @(posedge clk);
+        hold_reset(1'b1, 1'b0, reset_cycles);
+        reset_done = 1'b1;
+      end
+    join
+    fall = reset_fall_time;
+    released = reset_release_time;
+
+    // Statuses in time order: 0, at most one 3, then 1, then 0
+    reset_tile_images();
+    window_image = 16'd10;
+    foreach (record_status[i]) begin
+      logic [1:0] status;
+      string what;
+      status = record_status[i];
+      seen[status]++;
+      what = $sformatf("rst_n of %0d cycles in traffic, request %0d (%s target %0d address %h)", reset_cycles, i,
+                       record_write[i] ? "write" : "read", record_target[i], record_address[i]);
+      case (status)
+        2'd0: begin
+          if (phase == 1 || phase == 2)
+            phase = 3;
+          if (record_first[i] > fall + 6.0 * period_ns + 4.0 * RING_PERIOD_NS && record_sample[i] < released)
+            fail($sformatf("%s: status 0 for a request taken in reset", what));
+        end
+        2'd1: begin
+          if (phase == 3)
+            fail($sformatf("%s: status 1 after a status 0 that followed the reset", what));
+          phase = 2;
+          if (record_sample[i] < fall)
+            fail($sformatf("%s: status 1 for a request taken before the reset", what));
+          if (record_sample[i] > released + 4.0 * RING_PERIOD_NS + 8.0 * period_ns)
+            fail($sformatf("%s: status 1 long after the release", what));
+        end
+        2'd3: begin
+          if (phase != 0)
+            fail($sformatf("%s: status 3 after another reset status", what));
+          phase = 1;
+          if (record_first[i] < fall)
+            fail($sformatf("%s: status 3 before the reset", what));
+        end
+        default: fail($sformatf("%s: status 2", what));
+      endcase
+
+      // Only writes taken after the release outlive the reset
+      if (record_write[i] && status == 2'd0 && record_sample[i] > released) begin
+        if (record_target[i] == TOP_TARGET)
+          window_image = record_value[i] & 16'h000f;
+        else
+          tile_image[record_target[i]][record_address[i]] = tile_written(8'(record_address[i]), record_value[i]);
+      end
+    end
+    if (phase != 3)
+      fail($sformatf("rst_n of %0d cycles in traffic: no status 0 after the reset", reset_cycles));
+    if (reset_cycles > 4 * 16 && seen[1] == 0)
+      fail($sformatf("rst_n of %0d cycles in traffic: no status 1", reset_cycles));
+
+    for (int t = centre - 1; t <= centre + 1; t++)
+      check_tile_image(t, -1, 16'h0000, $sformatf("rst_n of %0d cycles in traffic", reset_cycles));
+    expect_reg(4'(TOP_TARGET), 8'h02, window_image, "mse_window after rst_n in traffic");
+    expect_reg(4'(TOP_TARGET), 8'h00, 16'h0001, "prbs_control after rst_n in traffic");
+    $display("rst_n of %0d cycles in traffic: %0d requests, statuses 0/1/2/3 = %0d/%0d/%0d/%0d", reset_cycles, count,
+             seen[0], seen[1], seen[2], seen[3]);
   endtask
 
   // Reset in every clk cycle of a bridge transfer
@@ -835,7 +1096,7 @@ module caprx_tb;
     string side_name;
 
     side_name = main_side ? "rst_n" : "ring_rst_n";
-    watchdog_cycles = 70000;
+    watchdog_cycles = main_side ? 110000 : read_back ? 450000 : 70000;
     power_up();
 
     // Sentinels at address 0 of tile 0 and of the top
@@ -998,6 +1259,13 @@ module caprx_tb;
       fail("the sweep did not give every one of status 0, 1 and 3");
     if (!main_side && status_seen[0] == 0)
       fail("the sweep gave no answered transfer");
+
+    if (main_side) begin
+      main_reset_in_traffic(MIN_RESET_CYCLES, 60 + $urandom % 200);
+      main_reset_in_traffic(120, 60 + $urandom % 200);
+    end else if (read_back) begin
+      ring_reset_read_back();
+    end
   endtask
 
   // Ring protocol and register maps
@@ -1458,9 +1726,11 @@ module caprx_tb;
     if (stall_accesses < 2)
       fail("too few accesses inside a stall");
 
-    // MSE windows of 4 symbols. Between two sets of reads exactly 40 valid
-    // errors reach the monitors, because 9 vectors wait in the tiles at each
-    // stall.
+    // MSE windows of 4 errors. Each run of 42 vectors after a gap gives 40
+    // whole symbols, the first two being the ones after the gap. Between two
+    // sets of reads exactly 40 valid errors reach the monitors: the last 9
+    // whole symbols of the run before, which waited in the tiles through the
+    // stall, and 31 of this run.
     begin
       int tile;
       logic [15:0] low;
@@ -1469,41 +1739,48 @@ module caprx_tb;
       logic [15:0] count_2;
       tile = $urandom % TILES;
       write_reg(4'(TOP_TARGET), 8'h02, 16'h0002);
-      repeat (40) drive_vector(random_vector());
+      repeat (42) drive_vector(random_vector());
       drive_gap(30);
       read_reg(4'(TOP_TARGET), 8'(8'h10 + 4 * tile), low);
       read_reg(4'(TOP_TARGET), 8'(8'h11 + 4 * tile), high);
       read_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * tile), count);
-      repeat (40) drive_vector(random_vector());
+      repeat (42) drive_vector(random_vector());
       drive_gap(30);
       expect_reg(4'(TOP_TARGET), 8'(8'h11 + 4 * tile), high, "mse_high without a new snapshot");
       expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * tile), count, "mse_count without a new snapshot");
       read_reg(4'(TOP_TARGET), 8'(8'h10 + 4 * tile), low);
       read_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * tile), count_2);
       if (16'(count_2 - count) != 16'd10)
-        fail($sformatf("mse_count of tile %0d went from %0d to %0d over 40 valid symbols in windows of 4", tile,
+        fail($sformatf("mse_count of tile %0d went from %0d to %0d over 40 valid errors in windows of 4", tile,
                        count, count_2));
     end
 
-    // Snapshot rule in every monitor, with windows of one symbol, so that
-    // each vector completes a window in all twelve monitors alike. A window
-    // completes between the mse_low read of a tile and its two mse_count
-    // reads, and both must return the count of that snapshot.
+    // Snapshot rule in every monitor, with windows of one error. Vectors come
+    // in threes between gaps, so only the third of each three is whole, and
+    // each three that leaves the tiles completes one window in all twelve
+    // monitors alike. Three such groups fill the tiles before the window
+    // restarts. A window completes between the mse_low read of a tile and
+    // its two mse_count reads, and both must return the count of that
+    // snapshot.
     begin
       logic [15:0] low;
       logic [15:0] count;
+      repeat (TILE_LATENCY / 3) begin
+        repeat (3) drive_vector(random_vector());
+        drive_gap(12);
+      end
       write_reg(4'(TOP_TARGET), 8'h02, 16'h0000);
       read_reg(4'(TOP_TARGET), 8'h10, low);
       read_reg(4'(TOP_TARGET), 8'h12, count);
       for (int t = 0; t < TILES; t++) begin
         read_reg(4'(TOP_TARGET), 8'(8'h10 + 4 * t), low);
-        drive_vector(random_vector());
+        repeat (3) drive_vector(random_vector());
         drive_gap(12);
         expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * t), 16'(count + t), "mse_count after a new window");
         expect_reg(4'(TOP_TARGET), 8'(8'h12 + 4 * t), 16'(count + t), "mse_count read again");
       end
       read_reg(4'(TOP_TARGET), 8'h10, low);
-      expect_reg(4'(TOP_TARGET), 8'h12, 16'(count + TILES), "mse_count after one window a vector");
+      expect_reg(4'(TOP_TARGET), 8'h12, 16'(count + TILES), "mse_count after one window per group of three");
     end
   endtask
 
@@ -1516,6 +1793,7 @@ module caprx_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    read_back = $test$plusargs("read_back");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     unused = $urandom(seed);
@@ -1540,7 +1818,10 @@ module caprx_tb;
 
     case (test_name)
       "workload": run_case("top_workload", 1'b1);
-      "train": run_case("top_train", 1'b0);
+      "train": begin
+        run_case("top_train", 1'b0);
+        run_case("top_gaps", 1'b0);
+      end
       "ring": run_ring();
       "resets": run_resets();
       "bridge_main": run_bridge(1'b1);

@@ -34,7 +34,8 @@ module caprx_tile_tb;
   localparam int REGISTER_VALUE = 5;
   localparam int ERROR_RANGE = 6;
   localparam int RUN_SETUP = 7;
-  localparam int FAILURE_KINDS = 8;
+  localparam int ERROR_VALID = 8;
+  localparam int FAILURE_KINDS = 9;
   localparam int REPORT_LIMIT = 8;
 
   // Clock
@@ -57,6 +58,7 @@ module caprx_tile_tb;
   logic dec_valid;
   logic [ERROR_PORT_BITS-1:0] err_i;
   logic [ERROR_PORT_BITS-1:0] err_q;
+  logic err_valid;
   logic scan_en;
   logic [TILE_CHAINS-1:0] scan_in;
   logic [TILE_CHAINS-1:0] scan_out;
@@ -76,6 +78,7 @@ module caprx_tile_tb;
     .dec_valid(dec_valid),
     .err_i(err_i),
     .err_q(err_q),
+    .err_valid(err_valid),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -94,6 +97,8 @@ module caprx_tile_tb;
   int checked_lines;
   longint decisions_expected;
   longint decisions_seen;
+  longint errors_expected;
+  longint errors_seen;
   bit run_done;
 
   // Throughput window, opened by the first decision
@@ -111,6 +116,9 @@ module caprx_tile_tb;
   int access_address;
   int access_data;
   int fill;
+  bit gap_1;
+  bit gap_2;
+  bit [TILE_DEPTH-1:0] whole_line;
   bit e4_decision;
   bit output_decision;
   int register_value [REGISTERS];
@@ -120,6 +128,7 @@ module caprx_tile_tb;
   bit reset_edge;
   bit enabled_edge;
   bit valid_expected;
+  bit error_expected;
   bit read_done;
   int read_address;
   int read_value;
@@ -142,6 +151,7 @@ module caprx_tile_tb;
       READ_TIMING: return "read timing";
       REGISTER_VALUE: return "register value";
       ERROR_RANGE: return "error range";
+      ERROR_VALID: return "error valid";
       default: return "run setup";
     endcase
   endfunction
@@ -298,12 +308,16 @@ module caprx_tile_tb;
     reset_edge = reset_sampled && reset_held;
     enabled_edge = reset_sampled && !reset_held && pipe_en;
     valid_expected = 1'b0;
+    error_expected = 1'b0;
     read_done = 1'b0;
     read_part_updated = 1'b0;
 
     if (reset_edge) begin
       reset_registers();
       fill = 0;
+      gap_1 = 1'b0;
+      gap_2 = 1'b0;
+      whole_line = '0;
       e4_decision = 1'b0;
       output_decision = 1'b0;
       started = 1'b1;
@@ -321,9 +335,10 @@ module caprx_tile_tb;
       end
 
       // The first window after reset reaches E4 at the ninth enabled edge, so
-      // no update before the tenth can move a tap. Later updates widen the
-      // range in which the next read must fall.
-      update = enabled_edge && !freeze && fill == TILE_DEPTH;
+      // no update before the tenth can move a tap, and a symbol that is not
+      // whole moves none. Later updates widen the range in which the next
+      // read must fall.
+      update = enabled_edge && !freeze && fill == TILE_DEPTH && whole_line[TILE_DEPTH-1];
       update_bound = lms_bound(step);
       if (update) begin
         for (int address = EQ_TAP_BASE; address < EQ_TAP_END; address++) begin
@@ -340,13 +355,19 @@ module caprx_tile_tb;
       end
 
       valid_expected = enabled_edge && fill == TILE_DEPTH;
+      error_expected = valid_expected && whole_line[TILE_DEPTH-1];
       if (enabled_edge) begin
         output_decision = e4_decision;
         e4_decision = decision;
+        whole_line = {whole_line[TILE_DEPTH-2:0], gap_1 && gap_2};
         if (fill < TILE_DEPTH) begin
           fill++;
         end
       end
+
+      // Gap flags, loaded at every edge
+      gap_2 = gap_1;
+      gap_1 = enabled_edge;
     end
 
     // Boundary registers
@@ -368,6 +389,9 @@ module caprx_tile_tb;
     checked_lines++;
     if (dec_valid !== word[39]) begin
       fail(EXPECT_MISMATCH, line, $sformatf("dec_valid expected %0d seen %0d", word[39], dec_valid));
+    end
+    if (err_valid !== word[37]) begin
+      fail(EXPECT_MISMATCH, line, $sformatf("err_valid expected %0d seen %0d", word[37], err_valid));
     end
     if (dec_sym !== word[35:32]) begin
       fail(EXPECT_MISMATCH, line, $sformatf("dec_sym expected %h seen %h", word[35:32], dec_sym));
@@ -392,9 +416,10 @@ module caprx_tile_tb;
     end
 
     if (reset_edge) begin
-      if (dec_valid !== 1'b0 || dec_sym !== '0 || err_i !== '0 || err_q !== '0 || cfg_rdata !== '0) begin
-        fail(RESET_CLEAR, line, $sformatf("outputs %0d %h %h %h %h after a reset edge",
-          dec_valid, dec_sym, err_i, err_q, cfg_rdata));
+      if (dec_valid !== 1'b0 || err_valid !== 1'b0 || dec_sym !== '0 || err_i !== '0 || err_q !== '0 ||
+          cfg_rdata !== '0) begin
+        fail(RESET_CLEAR, line, $sformatf("outputs %0d %0d %h %h %h %h after a reset edge",
+          dec_valid, err_valid, dec_sym, err_i, err_q, cfg_rdata));
       end
     end else begin
       // Each decision leaves once. dec_valid follows the enabled edges whose
@@ -405,6 +430,14 @@ module caprx_tile_tb;
       end
       if (!dec_valid && valid_expected) begin
         fail(DECISION_COUNT, line, "decision due but dec_valid is 0");
+      end
+
+      // err_valid is dec_valid of a whole symbol: its vector and the two
+      // before it entered S0 at consecutive edges after the reset.
+      if (err_valid !== error_expected) begin
+        fail(ERROR_VALID, line, error_expected ? "whole symbol but err_valid is 0"
+          : valid_expected ? "err_valid for a symbol whose window spans a gap or a reset"
+          : "err_valid without a decision");
       end
 
       if (!enabled_edge && {dec_sym, err_i, err_q} !== {last_dec_sym, last_err_i, last_err_q}) begin
@@ -444,6 +477,8 @@ module caprx_tile_tb;
 
     decisions_expected += valid_expected;
     decisions_seen += dec_valid;
+    errors_expected += error_expected;
+    errors_seen += (err_valid === 1'b1);
     last_dec_sym = dec_sym;
     last_err_i = err_i;
     last_err_q = err_q;
@@ -479,6 +514,9 @@ module caprx_tile_tb;
     if (started && decisions_seen != decisions_expected) begin
       fail(DECISION_COUNT, line_count, $sformatf("%0d decisions seen, %0d due", decisions_seen, decisions_expected));
     end
+    if (started && errors_seen != errors_expected) begin
+      fail(ERROR_VALID, line_count, $sformatf("%0d valid errors seen, %0d due", errors_seen, errors_expected));
+    end
     if (failures[RUN_SETUP] == 0 && checked_lines == 0) begin
       fail(RUN_SETUP, line_count, "no line of expect.hex was checked");
     end
@@ -491,8 +529,8 @@ module caprx_tile_tb;
       end
     end
     $display("FIGURE cycles %0d", line_count);
-    $display("caprx_tile_tb: case %s, %0d cycles, %0d lines checked, %0d decisions",
-      case_name, line_count, checked_lines, decisions_seen);
+    $display("caprx_tile_tb: case %s, %0d cycles, %0d lines checked, %0d decisions, %0d valid errors",
+      case_name, line_count, checked_lines, decisions_seen, errors_seen);
 
     total = 0;
     for (int kind = 0; kind < FAILURE_KINDS; kind++) begin
@@ -540,6 +578,8 @@ module caprx_tile_tb;
     checked_lines = 0;
     decisions_expected = 0;
     decisions_seen = 0;
+    errors_expected = 0;
+    errors_seen = 0;
     run_done = 1'b0;
     window_open = 1'b0;
     window_closed = 1'b0;
@@ -548,6 +588,9 @@ module caprx_tile_tb;
     reset_sampled = 1'b0;
     reset_held = 1'b0;
     started = 1'b0;
+    gap_1 = 1'b0;
+    gap_2 = 1'b0;
+    whole_line = '0;
     access_held = 1'b0;
     line_count = 0;
     case_name = "";
