@@ -121,6 +121,71 @@ yet is marked as open.
      - ``tile_saturation`` case of ``caprx_tile_tb``, bit-exact against the
        model, and the model's own self-test.
 
+Second review
+-------------
+
+A second reading of the plan against the requirements, made after the design
+was written, raised three more cases. Each was run on the design as it stood.
+The first failed and was fixed; the other two held, and a test now shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-10
+     - After a gap in ``adc_valid`` the next symbols are computed from
+       windows that hold vectors from both sides of the gap, and their
+       reference belongs to neither. Their errors trained the taps and
+       entered the MSE as valid, because the fill count only covered reset.
+       A model written from the same plan agreed, so the benches passed.
+     - high
+     - Fixed. Each symbol carries a whole flag from S0 to E4, set when its
+       vector and the two before it entered S0 at consecutive edges after
+       reset. A symbol that is not whole updates no tap, and the new tile
+       output ``err_valid``, which the MSE monitors count, is 0 for it.
+       ``dec_valid`` still marks one decision per vector.
+     - ``tile_gaps`` case of ``caprx_tile_tb`` (gaps of 1 to 300 cycles,
+       reset in traffic, decision-directed mode) bit-exact with the model,
+       with the bench's own port rule for ``err_valid``; ``top_gaps`` in the
+       ``train`` run of ``caprx_tb`` (MSE count and sum under random gaps),
+       which fails with the monitors fed by ``dec_valid``.
+   * - DR-11
+     - With resets asserted asynchronously and used synchronously, a reset
+       of one domain alone could reach some registers of an access in the
+       other domain before others, so a live tile could see a write to the
+       wrong address. A request toggle cleared by the reset could also reach
+       the far half before that half is held, and start a false access.
+     - high
+     - Already handled. Each reset passes a two-flop synchronizer in both
+       domains on assertion as well as release, and every register behind
+       them takes it synchronously, so an access is either whole or not
+       started. The clk half of the bridge freezes on reset and clears 9
+       cycles later, after the ring half is held, and the minimum reset
+       length covers the toggles' settling.
+     - ``bridge_ring`` seed 9 run of ``caprx_tb`` (``ring_rst_n`` at every
+       clk offset of a tile write, then every register of three tiles read
+       back), ``bridge_main`` runs (``rst_n`` alone during back-to-back
+       requests, statuses and register contents after release), ``resets``
+       run, and the ``crossings`` check of sign-off.
+   * - DR-12
+     - If the gate of the configuration boundary registers opened only
+       with ``cfg_sel``, the captured select would stay at 1 after an
+       access, and the tile would repeat the write in every cycle. A tap
+       written once during training would then stop adapting, which a
+       write and read-back test does not show.
+     - medium
+     - Already handled. The gate opens on ``cfg_sel`` or the captured
+       select, so the captured select falls at the edge after the access.
+     - ``tile_tap_write`` case of ``caprx_tile_tb`` (four tap parts written
+       once while the taps adapt, then read back four times 90 cycles
+       apart), which fails on a copy of the tile whose gate is opened by
+       ``cfg_sel`` alone.
+
 Settled by the specification
 ----------------------------
 
@@ -152,3 +217,7 @@ follows.
        the generator with the first valid vector.
    * - counting in the assertions
      - Loop and alignment assertions count enabled cycles.
+   * - symbols across a gap or a reset
+     - The first two symbols after a gap or a reset are not whole. They
+       leave with ``dec_valid`` at 1 and ``err_valid`` at 0, and train no
+       tap.
