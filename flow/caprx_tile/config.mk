@@ -48,5 +48,30 @@ export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/timing_repair.tcl
 export TILE_SETUP_MARGIN = 10
 export TILE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
+# Clock tree
+# The tree builder treats the clock gates like macros. Clusters of two
+# within 20 um keep each gate's branch short, so that the gated registers
+# land within a few ps of each other.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -macro_clustering_size 2 -macro_clustering_max_diameter 20
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/clock_tree.tcl
+# The stock repair after the tree would run on the placement's port budgets,
+# so clock_tree.tcl reads the SDC again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_SDC_PATH = $(TILE_ROOT)/constraints/caprx_tile/flow.sdc
+export TILE_CTS_SETUP_MARGIN = 10
+export TILE_CTS_HOLD_MARGIN = 15
+
+# Global route
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
+export TILE_GRT_SETUP_MARGIN = 5
+export TILE_GRT_HOLD_MARGIN = 15
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
 # Views
-export ABSTRACT_SOURCE = 3_place
+export ABSTRACT_SOURCE = 6_final

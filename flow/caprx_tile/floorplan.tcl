@@ -104,6 +104,13 @@ foreach fraction $quarters input [port_names scan_in*] output [port_names scan_o
   place_at $output $fraction north
 }
 
+# A port left out above would go wherever the pin placer puts it.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    error "floorplan: port [$bterm getName] has no place on an edge"
+  }
+}
+
 # Scan flops
 source [file join [file dirname [info script]] .. common scan.tcl]
 scan_swap_flops scan_en

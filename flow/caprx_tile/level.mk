@@ -1,4 +1,4 @@
-# Band tile: synthesis, floorplan, placement, checks and views
+# Band tile: synthesis to GDS, checks, views and hand-off
 #
 # OpenROAD-flow-scripts keeps its databases in $(BUILD)/caprx_tile. Each
 # stage here reruns when its own inputs change: the sources and SDC for
@@ -10,6 +10,7 @@ TILE_WORK := $(abspath $(BUILD)/caprx_tile)
 TILE_RESULTS := $(TILE_WORK)/results/asap7/caprx_tile/base
 TILE_VIEW_RESULTS := $(TILE_WORK)/results/asap7/caprx_tile/views
 TILE_VIEWS := $(TILE_WORK)/views
+TILE_HANDOFF := $(TILE_WORK)/handoff
 TILE_SDC := $(wildcard constraints/caprx_tile/*.sdc)
 
 # Sources: caprx_tile and every module that it names, found through the
@@ -20,29 +21,37 @@ tile_closure = $(if $(filter-out $(1),$(call tile_uses,$(1))),$(call tile_closur
 TILE_VERILOG ?= $(abspath $(addprefix rtl/,$(addsuffix .sv,$(call tile_closure,caprx_tile))))
 
 # Placement and repair results follow the thread count, so it is fixed.
+# Detailed routing takes 8, which changes nothing but its run time.
 TILE_CORES := 4
+TILE_ROUTE_CORES := 8
 
 # The platform's list and DFFHQx4, which has no scan twin. Synthesis also
 # leaves SLVT out, so that only timing repair brings it in.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
 
-TILE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES) \
+tile_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) NUM_CORES=$(1) \
 	VERILOG_FILES="$(TILE_VERILOG)"
+TILE_ORFS = $(call tile_orfs,$(TILE_CORES))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-views tile-abstract tile-handoff
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_WORK)/place_checks.log
-tile-abstract: $(TILE_VIEWS)/caprx_tile.lef
+tile-cts: $(TILE_WORK)/clock_latency_cts.txt
+tile-route: $(TILE_WORK)/route_checks.log
+tile-views: $(TILE_VIEWS)/caprx_tile.lef
+tile-abstract: tile-views
+tile-handoff: $(TILE_HANDOFF)/caprx_tile.gds
 
-# A stage's settings: its sections of config.mk, rewritten only when they change
+# A stage's settings: its sections of config.mk, rewritten only when they
+# change. A section starts at a comment line of one or two words.
 define tile_settings
 $(TILE_WORK)/$(1).settings: $(TILE_CONFIG) $(TILE_FLOW)/level.mk
 	@mkdir -p $$(@D)
-	@awk -v want='$(2)' '/^# [A-Z][a-z]+$$$$/ { section = substr($$$$0, 3) } index(want, "|" section "|") && !/^#/' $$< > $$@.new
+	@awk -v want='$(2)' '/^# [A-Z][a-z]+( [a-z]+)?$$$$/ { section = substr($$$$0, 3) } index(want, "|" section "|") && !/^#/' $$< > $$@.new
 	@echo '$(3)' >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -50,6 +59,9 @@ endef
 $(eval $(call tile_settings,synth,||Synthesis|Corners|,$(TILE_VERILOG) $(TILE_SYNTH_DONT_USE)))
 $(eval $(call tile_settings,floorplan,|Floorplan|,$(TILE_DONT_USE)))
 $(eval $(call tile_settings,place,|Placement|,$(TILE_CORES)))
+$(eval $(call tile_settings,cts,|Clock tree|,$(TILE_CORES) $(TILE_DONT_USE)))
+$(eval $(call tile_settings,grt,|Global route|,$(TILE_CORES) $(TILE_DONT_USE)))
+$(eval $(call tile_settings,route,|Detailed route|,$(TILE_ROUTE_CORES)))
 $(eval $(call tile_settings,views,|Views|,))
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_VERILOG) constraints/caprx_tile/flow.sdc $(TILE_WORK)/synth.settings
@@ -80,14 +92,79 @@ $(TILE_WORK)/place_checks.log: $(TILE_RESULTS)/3_place.odb $(TILE_FLOW)/place_ch
 	done
 	cat $(TILE_WORK)/place_checks_*.log > $@
 
-# LEF and Liberty of the placed tile, one corner per session, from the view SDC
-$(TILE_VIEWS)/caprx_tile.lef: $(TILE_WORK)/place_checks.log constraints/caprx_tile/view.sdc $(TILE_WORK)/views.settings
+# Clock tree, then its latency at every register at SS and FF
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb constraints/caprx_tile/flow.sdc flow/common/scan.tcl \
+		$(addprefix $(TILE_FLOW)/,clock_tree_pre.tcl clock_tree.tcl timing_report.tcl) $(TILE_WORK)/cts.settings
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-cts
+
+# $(1) database, $(2) parasitics or none, $(3) SDC, $(4) report
+define tile_latency
+	rm -f $(4)
+	export TILE_DB=$(1) TILE_SPEF=$(2) TILE_SDC_FILE=$(3) TILE_LATENCY_FILE=$(4) \
+		TILE_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl; \
+	for corner in slow fast; do \
+		case $$corner in slow) key=SLOW;; fast) key=FAST;; esac; \
+		TILE_CORNER=$$corner TILE_LIBS="$$($(TILE_ORFS) print-$${key}_LIB_FILES | sed -n "s/^$${key}_LIB_FILES: //p")" \
+		openroad -no_init -no_splash -threads $(TILE_CORES) -exit $(TILE_FLOW)/clock_latency.tcl \
+			> $(4:.txt=_$$corner.log) 2>&1 || { tail -n 5 $(4:.txt=_$$corner.log); exit 1; }; \
+	done
+	cat $(4)
+endef
+
+$(TILE_WORK)/clock_latency_cts.txt: $(TILE_RESULTS)/4_cts.odb $(TILE_FLOW)/clock_latency.tcl
+	$(call tile_latency,$<,none,constraints/caprx_tile/flow.sdc,$@)
+
+# Global route with timing repair, then detailed route, fill and the final stage
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb flow/common/scan.tcl \
+		$(addprefix $(TILE_FLOW)/,global_route.tcl timing_report.tcl) $(TILE_WORK)/grt.settings
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-5_1_grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE_WORK)/route.settings
+	$(call tile_orfs,$(TILE_ROUTE_CORES)) DONT_USE_CELLS="$(TILE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The top's flow names the GDS as its input, so the final database stands
+# for both here.
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-gds
+
+# Overflow, routing violations and antennas, from the stage logs
+TILE_LOGS := $(TILE_WORK)/logs/asap7/caprx_tile/base
+$(TILE_WORK)/route_checks.log: $(TILE_RESULTS)/6_final.odb
+	@rm -f $@
+	grep -h -E "^Total +[0-9]" $(TILE_LOGS)/5_1_grt.log | tail -n 1 > $@.new
+	grep -h -E "Number of violations" $(TILE_LOGS)/5_2_route.log | tail -n 1 >> $@.new
+	grep -h -E "Found [0-9]+ (net|pin) violations" $(TILE_LOGS)/5_2_route.log | tail -n 2 >> $@.new
+	cat $@.new
+	grep -q -E "^Total .* 0 / +0 / +0$$" $@.new
+	grep -q -E "Number of violations = 0\.?$$" $@.new
+	grep -q "Found 0 net violations" $@.new
+	test -s $(TILE_RESULTS)/6_final.spef
+	mv $@.new $@
+
+# LEF and Liberty of the routed tile, one corner per session, from the view
+# SDC, with the clock latency that the top balances its tree against
+$(TILE_VIEWS)/caprx_tile.lef: $(TILE_WORK)/route_checks.log constraints/caprx_tile/view.sdc \
+		$(TILE_FLOW)/clock_latency.tcl $(TILE_FLOW)/view_check.py $(TILE_WORK)/views.settings
 	rm -rf $(TILE_VIEW_RESULTS) $(TILE_VIEWS)
 	mkdir -p $(TILE_VIEW_RESULTS) $(TILE_VIEWS)
-	cp $(TILE_RESULTS)/3_place.odb $(TILE_VIEW_RESULTS)/3_place.odb
-	cp constraints/caprx_tile/view.sdc $(TILE_VIEW_RESULTS)/3_place.sdc
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_VIEW_RESULTS)/
+	cp constraints/caprx_tile/view.sdc $(TILE_VIEW_RESULTS)/6_final.sdc
 	for corner in slow typ fast; do \
 		$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=views CORNERS=$$corner do-generate_abstract || exit 1; \
 		cp $(TILE_VIEW_RESULTS)/caprx_tile_$$corner.lib $(TILE_VIEWS)/ || exit 1; \
 	done
+	$(call tile_latency,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,constraints/caprx_tile/view.sdc,$(TILE_VIEWS)/caprx_tile_latency.txt)
+	$(PYTHON_EXE) $(TILE_FLOW)/view_check.py $(TILE_VIEWS)/caprx_tile_slow.lib $(TILE_VIEWS)/caprx_tile_typ.lib $(TILE_VIEWS)/caprx_tile_fast.lib
 	cp $(TILE_VIEW_RESULTS)/caprx_tile.lef $(TILE_VIEWS)/caprx_tile.lef
+
+# Hand-off: layout, views, netlist, parasitics and constraints of the routed tile
+$(TILE_HANDOFF)/caprx_tile.gds: $(TILE_VIEWS)/caprx_tile.lef
+	rm -rf $(TILE_HANDOFF)
+	mkdir -p $(TILE_HANDOFF)
+	cp $(TILE_VIEWS)/caprx_tile.lef $(TILE_VIEWS)/caprx_tile_slow.lib $(TILE_VIEWS)/caprx_tile_typ.lib \
+		$(TILE_VIEWS)/caprx_tile_fast.lib $(TILE_VIEWS)/caprx_tile_latency.txt $(TILE_HANDOFF)/
+	cp $(TILE_RESULTS)/6_final.v $(TILE_HANDOFF)/caprx_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/caprx_tile.spef
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_HANDOFF)/caprx_tile.sdc
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/caprx_tile.gds

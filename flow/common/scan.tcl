@@ -259,3 +259,51 @@ proc scan_stitch_columns {flops in_ports out_ports} {
   utl::info FLW 902 "scan: [llength $flops] flops in chains of $lengths"
   return $lengths
 }
+
+# Setup repair can isolate an SI load over and over: while a flop's QN also
+# starts a critical path, every pass puts one more buffer in front of the
+# side branch, whose hop has most of a cycle to spare. Each chain is cut
+# back to its first buffer after setup repair and before hold repair, so the
+# critical net still sees one small load and hold buffers land behind it.
+# Only buffers that drive nothing but the chain are taken, and only those
+# named by a setup move, so hold, port and placement buffers stay.
+proc scan_unbuffer_hops {{patterns {rebuffer* split*}}} {
+  set names {}
+  foreach inst [scan_flops] {
+    set chain {}
+    set net [[$inst findITerm SI] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads != 1 || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$driver getName]]} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        break
+      }
+      lappend chain [$driver getName]
+      set net [[$driver findITerm A] getNet]
+    }
+    lappend names {*}[lrange $chain 0 end-1]
+  }
+
+  # remove_buffers with no names would strip every buffer, the clock tree too.
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  utl::info FLW 903 "scan: [llength $names] setup repair buffers removed from scan hops"
+  return [llength $names]
+}
