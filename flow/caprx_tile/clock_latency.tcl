@@ -18,6 +18,9 @@ if {[info exists ::env(TILE_SPEF)] && [file exists $::env(TILE_SPEF)]} {
 }
 set_propagated_clock [all_clocks]
 
+# Arrivals are read by property, which needs the timing graph built first.
+report_worst_slack -max
+
 # Nominal latency, so the on-chip variation derates are taken out.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
