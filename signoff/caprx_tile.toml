@@ -32,3 +32,8 @@ input_ns = [0.0, 0.6]
 output_ns = [-0.07, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "configuration words are 16 bits and the widest tile field, an equalizer tap, is 14; the top two data bits of a write are ignored"
