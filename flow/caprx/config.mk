@@ -7,14 +7,19 @@ export DESIGN_NAME = caprx
 export DESIGN_NICKNAME = caprx
 export PLATFORM = asap7
 
-# Hardened tile views, from the tile's abstract
+# Hardened tile views, from the tile's abstract, and its layout
 CAPRX_TILE_VIEWS ?= $(CAPRX_ROOT)/build/caprx_tile/views
 export CAPRX_TILE_LEF ?= $(CAPRX_TILE_VIEWS)/caprx_tile.lef
 export CAPRX_TILE_SLOW_LIB ?= $(CAPRX_TILE_VIEWS)/caprx_tile_slow.lib
 export CAPRX_TILE_FAST_LIB ?= $(CAPRX_TILE_VIEWS)/caprx_tile_fast.lib
+export CAPRX_TILE_GDS ?= $(CAPRX_ROOT)/build/caprx_tile/results/asap7/caprx_tile/base/6_final.gds
 
 export ADDITIONAL_LEFS = $(CAPRX_TILE_LEF)
 export ADDITIONAL_LIBS = $(CAPRX_TILE_SLOW_LIB)
+export ADDITIONAL_GDS = $(CAPRX_TILE_GDS)
+
+# Hooks read the flow SDC again after the tree, when SDC_FILE is no longer set.
+export TOP_SDC_FILE = $(CAPRX_ROOT)/constraints/caprx/flow.sdc
 
 # Synthesis
 # The tile's RTL stays out: slang takes caprx_tile from its Liberty view as a
@@ -66,3 +71,29 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CAPRX_TILE_FAST_LIB)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TOP_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
+# Clocks
+# The tree builder reads the tile's insertion delay from the clock tree
+# path arcs of its Liberty view. Timing repair waits for the tree and the
+# SDC read again after it (post_cts.tcl), so that the port budgets follow
+# the tree.
+export PRE_CTS_TCL = $(CAPRX_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(CAPRX_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The builder groups the tiles' clock pins with the clock gates on one
+# macro tree. With its stock grouping (up to four sinks within 183 um) a
+# tile shared leaves with distant gates, and the top's registers spread by
+# 165 ps at SS. Pairs within 20 um gave 137 ps and the same 96 ps between
+# tile pins.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -macro_clustering_size 2 -macro_clustering_max_diameter 20
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# M8 and M9 carry only the grid, and the platform gives them no resistance.
+export PRE_FINAL_REPORT_TCL = $(CAPRX_FLOW)/pre_final_report.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,13 +1,19 @@
-# Top level caprx: synthesis, floorplan and placement, with caprx_tile as a
-# hardened macro
+# Top level caprx, with caprx_tile as a hardened macro: synthesis to a GDS
+# merged with the tile's, and the hand-off views
 #
-# OpenROAD-flow-scripts keeps its databases in $(BUILD)/caprx. The tile's
-# LEF and Liberty views come from tile-abstract.
+# OpenROAD-flow-scripts keeps its databases in $(BUILD)/caprx. Each stage
+# reruns when its own inputs change: the sources, the Tcl hooks of the
+# stage, its section of config.mk, or the tile's views.
 
 TOP_FLOW := flow/caprx
 TOP_CONFIG := $(abspath $(TOP_FLOW)/config.mk)
 TOP_WORK := $(abspath $(BUILD)/caprx)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/caprx/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/caprx/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/caprx/base
+TOP_HANDOFF := $(TOP_WORK)/handoff
+TOP_TILE_VIEWS = $(abspath $(TILE_VIEWS))
+TOP_TILE_GDS ?= $(abspath $(BUILD)/caprx_tile/results/asap7/caprx_tile/base/6_final.gds)
 
 # Sources: caprx and every module that it names, except the tile and what
 # only the tile uses
@@ -17,7 +23,9 @@ top_closure = $(if $(filter-out $(1),$(call top_uses,$(1))),$(call top_closure,$
 TOP_VERILOG ?= $(abspath $(addprefix rtl/,$(addsuffix .sv,$(call top_closure,caprx))))
 
 # Placement and repair results follow the thread count, so it is fixed.
+# Detailed routing alone takes more.
 TOP_CORES := 4
+TOP_ROUTE_CORES := 8
 
 # The platform sets DONT_USE_CELLS itself, so the additions go on the
 # command line. DFFHQx4 has no scan twin.
@@ -25,29 +33,138 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
-	VERILOG_FILES="$(TOP_VERILOG)" CAPRX_TILE_VIEWS=$(TILE_VIEWS) \
+	VERILOG_FILES="$(TOP_VERILOG)" CAPRX_TILE_VIEWS=$(TOP_TILE_VIEWS) CAPRX_TILE_GDS=$(TOP_TILE_GDS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_FLOORPLAN_TCL := $(addprefix $(TOP_FLOW)/,die_area.tcl floorplan.tcl regions.tcl tile_blockages.tcl taps.tcl pdn.tcl)
 TOP_PLACE_TCL := $(addprefix $(TOP_FLOW)/,pre_global_place.tcl post_global_place.tcl pre_detail_place.tcl regions.tcl)
+TOP_CTS_TCL := $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl)
+TOP_FINAL_TCL := $(addprefix $(TOP_FLOW)/,pre_final_report.tcl layer_rc.tcl)
+TOP_REPORT = $(TOP_FLOW)/stage_report.tcl constraints/caprx/func.sdc constraints/caprx/shift.sdc
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-handoff
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_WORK)/place_report.log
+top-cts: $(TOP_WORK)/cts_report.log
+top-grt: $(TOP_WORK)/grt_report.log
+top-route: $(TOP_WORK)/final_report.log $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_WORK)/final_report.log
+top-gds: $(TOP_RESULTS)/6_final.gds
+top-handoff: $(TOP_HANDOFF)/caprx.lef
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_VERILOG) constraints/caprx/flow.sdc $(TOP_CONFIG) $(TOP_FLOW)/level.mk \
-		$(TILE_VIEWS)/caprx_tile.lef
+# A stage's settings: its sections of config.mk, rewritten only when they change
+define top_settings
+$(TOP_WORK)/$(1).settings: $(TOP_CONFIG) $(TOP_FLOW)/level.mk
+	@mkdir -p $$(@D)
+	@awk -v want='$(2)' '/^# [A-Z][a-z]+$$$$/ { section = substr($$$$0, 3) } index(want, "|" section "|") && !/^#/' $$< > $$@.new
+	@echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call top_settings,synth,||Synthesis|,$(TOP_VERILOG) $(TOP_DONT_USE) $(TOP_TILE_VIEWS)))
+$(eval $(call top_settings,floorplan,|Floorplan|,))
+$(eval $(call top_settings,place,|Placement|,$(TOP_CORES)))
+$(eval $(call top_settings,cts,|Clocks|,))
+$(eval $(call top_settings,route,|Routing|,$(TOP_ROUTE_CORES)))
+$(eval $(call top_settings,final,|Finishing|,))
+
+# The tile's views, by content. The top never rebuilds them, and reruns
+# from synthesis when they change.
+.PHONY: top-tile-views-check
+$(TOP_WORK)/tile_views.sum: top-tile-views-check
+	@mkdir -p $(@D)
+	@cd $(TOP_TILE_VIEWS) && md5sum caprx_tile.lef caprx_tile_slow.lib caprx_tile_typ.lib caprx_tile_fast.lib > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_VERILOG) constraints/caprx/flow.sdc $(TOP_WORK)/synth.settings $(TOP_WORK)/tile_views.sum
 	$(TOP_ORFS) do-yosys-canonicalize
 	$(TOP_ORFS) do-yosys
 	$(TOP_ORFS) do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_TCL) flow/common/scan.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_TCL) flow/common/scan.tcl $(TOP_WORK)/floorplan.settings
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_TCL) flow/common/scan.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_TCL) flow/common/scan.tcl $(TOP_WORK)/place.settings
 	$(TOP_ORFS) do-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_TCL) constraints/caprx/flow.sdc $(TOP_WORK)/cts.settings
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/route.settings
+	$(TOP_ORFS) do-5_1_grt
+
+# The router stops after its last iteration whatever is left, so its
+# report must hold no violation.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
+	test -f $(TOP_REPORTS)/5_route_drc.rpt
+	@count=$$(grep -c "violation type" $(TOP_REPORTS)/5_route_drc.rpt); \
+		echo "detailed route: $$count violations"; test $$count -eq 0
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, DEF and SPEF
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_TCL) $(TOP_WORK)/final.settings
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	test -s $(TOP_RESULTS)/6_final.spef
+
+# The GDS merges the tile's own layout, and the merged tile must be drawn
+# exactly as in that file. A failed check removes the GDS.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/tile_gds.sum $(TOP_FLOW)/gds_check.py
+	rm -f $@ $(TOP_RESULTS)/6_1_merged.gds
+	$(TOP_ORFS) do-gds
+	$(PYTHON_EXE) $(TOP_FLOW)/gds_check.py $@ caprx caprx_tile $(TOP_TILE_GDS) 12 > $(TOP_WORK)/gds_check.log 2>&1 \
+		|| { cat $(TOP_WORK)/gds_check.log; rm -f $@; exit 1; }
+	cat $(TOP_WORK)/gds_check.log
+
+# The tile's GDS by content and name, so that a new tile layout, or another
+# file given as TOP_TILE_GDS, is merged again
+.PHONY: top-tile-gds-check
+$(TOP_WORK)/tile_gds.sum: top-tile-gds-check
+	@test -s $(TOP_TILE_GDS) || { echo "The tile's GDS $(TOP_TILE_GDS) is missing: route the tile first (or give TOP_TILE_GDS)." >&2; exit 1; }
+	@mkdir -p $(@D)
+	@md5sum $(TOP_TILE_GDS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Reports of each stage: setup, hold and clock latencies at both corners,
+# one session per mode
+define top_report
+$(TOP_WORK)/$(1)_report.log: $(TOP_RESULTS)/$(2) $(TOP_REPORT)
+	@rm -f $$@
+	export TOP_DB=$(TOP_RESULTS)/$(2) TOP_STAGE=$(1) TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		TOP_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl TOP_TILE_VIEWS=$(TOP_TILE_VIEWS); \
+	export TOP_SLOW_LIBS="$$$$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	export TOP_FAST_LIBS="$$$$($(TOP_ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"; \
+	for mode in func shift; do \
+		TOP_MODE=$$$$mode TOP_MODE_SDC=constraints/caprx/$$$$mode.sdc \
+		openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/stage_report.tcl \
+			> $(TOP_WORK)/$(1)_report_$$$$mode.log 2>&1 \
+		|| { tail -n 20 $(TOP_WORK)/$(1)_report_$$$$mode.log; exit 1; }; \
+	done
+	cat $(TOP_WORK)/$(1)_report_func.log $(TOP_WORK)/$(1)_report_shift.log > $$@
+	grep -E "^(mode|setup|hold|latency|spread|clock|FAIL)" $$@
+endef
+
+$(eval $(call top_report,cts,4_cts.odb))
+$(eval $(call top_report,grt,5_1_grt.odb))
+$(eval $(call top_report,final,6_final.odb))
+
+# Hand-off: merged GDS, netlist, SPEF, SDC and the top's abstract, once
+# sign-off's bumps are known to match the final grid
+$(TOP_HANDOFF)/caprx.lef: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final_report.log $(TOP_FLOW)/abstract.tcl $(TOP_SIGNOFF)
+	$(MAKE) --no-print-directory top-bumps-check TOP_BUMPS_DB=$(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/caprx.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/caprx.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/caprx.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF)/caprx.sdc
+	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_LEF=$@.new \
+		openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/abstract.tcl > $(TOP_WORK)/abstract.log 2>&1 \
+		|| { tail -n 20 $(TOP_WORK)/abstract.log; exit 1; }
+	mv $@.new $@
+	ls -l $(TOP_HANDOFF)
 
 # Placed timing at both corners, utilization and regions
 $(TOP_WORK)/place_report.log: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/place_report.tcl
@@ -61,3 +178,39 @@ $(TOP_WORK)/place_report.log: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/place_repor
 		|| { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 	grep -E "^(setup|hold|tns|utilization|regions|cells)" $@
+
+# Bump feed points of sign-off's drop analysis, in signoff/caprx.toml
+# between the generator's own marker lines. top-bumps rewrites that block
+# from the floorplan's grid, and top-bumps-check fails when the block and
+# the grid of TOP_BUMPS_DB differ.
+TOP_SIGNOFF := signoff/caprx.toml
+TOP_BUMPS_DB ?= $(TOP_RESULTS)/2_floorplan.odb
+
+.PHONY: top-bumps top-bumps-check
+top-bumps: $(TOP_BUMPS_DB) $(TOP_FLOW)/bumps.tcl
+	TOP_DB=$(abspath $(TOP_BUMPS_DB)) TOP_BUMPS=$(TOP_WORK)/bumps.toml \
+		openroad -no_init -no_splash -threads 1 -exit $(TOP_FLOW)/bumps.tcl > $(TOP_WORK)/bumps.log 2>&1 \
+		|| { tail -n 5 $(TOP_WORK)/bumps.log; exit 1; }
+	awk -v block=$(TOP_WORK)/bumps.toml ' \
+		/^# Generated by flow\/caprx\/bumps.tcl/ { while ((getline line < block) > 0) print line; skip = 1; found++; next } \
+		/^# End of the block generated by flow\/caprx\/bumps.tcl/ { skip = 0; next } \
+		!skip { print } \
+		END { if (found != 1 || skip) exit 1 }' $(TOP_SIGNOFF) > $(TOP_WORK)/caprx.toml.new \
+		|| { echo "$(TOP_SIGNOFF) needs exactly one block generated by bumps.tcl" >&2; exit 1; }
+	cp $(TOP_WORK)/caprx.toml.new $(TOP_SIGNOFF)
+	grep -E "^# (VDD|VSS):" $(TOP_WORK)/bumps.toml
+
+top-bumps-check: $(TOP_BUMPS_DB) $(TOP_FLOW)/bumps.tcl
+	@mkdir -p $(TOP_WORK)
+	TOP_DB=$(abspath $(TOP_BUMPS_DB)) TOP_BUMPS=$(TOP_WORK)/bumps_check.toml \
+		openroad -no_init -no_splash -threads 1 -exit $(TOP_FLOW)/bumps.tcl > $(TOP_WORK)/bumps_check.log 2>&1 \
+		|| { tail -n 5 $(TOP_WORK)/bumps_check.log; exit 1; }
+	awk '/^# Generated by flow\/caprx\/bumps.tcl/ { on = 1 } on { print } /^# End of the block generated by flow\/caprx\/bumps.tcl/ { on = 0 }' \
+		$(TOP_SIGNOFF) > $(TOP_WORK)/bumps_signoff.toml
+	@if cmp -s $(TOP_WORK)/bumps_check.toml $(TOP_WORK)/bumps_signoff.toml; then \
+		echo "bumps: $(TOP_SIGNOFF) matches the grid of $(notdir $(TOP_BUMPS_DB))"; \
+	else \
+		diff $(TOP_WORK)/bumps_check.toml $(TOP_WORK)/bumps_signoff.toml | head -n 10; \
+		echo "FAIL: the bumps in $(TOP_SIGNOFF) differ from the grid of $(notdir $(TOP_BUMPS_DB)), run make top-bumps" >&2; \
+		exit 1; \
+	fi

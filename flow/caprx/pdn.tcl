@@ -8,20 +8,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Top grid
 # Rails and M5 straps exist only where there are rows, in the strips and
-# channels. M8 and M9 cover the whole die. The M8 pitch puts a strap of
-# each net over every channel, so the channel straps always reach the mesh.
+# channels, since the tiles own M1 to M5. M8 and M9 run over the whole die
+# and leave M6 and M7 to the signals. The M8 pitch puts a strap of each net
+# over every channel, so the channel straps always reach the mesh. The M9
+# straps are the block's supply pins.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.2 -spacing 2.04 -pitch 6.48 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.64 -pitch 6.48 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# Vias above M6 at their default pitch break the cut spacing rules, so
-# every connection that passes V6 to V8 gets a wider cut pitch.
+# The kit's deck wants 45 nm between V6 cuts, where pdngen keeps the LEF's
+# 34 nm, and V8 arrays at the default pitch fail its width rule. Every via
+# array that passes V6 or V8 therefore gets a wider cut pitch.
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -1,0 +1,5 @@
+# Resistance of M8 and M9, from the extraction rules
+
+# The platform gives M8 and M9 none, which stops the drop analysis (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
