@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run that decided something, in order. Figures at SS are setup slack at
-the slow corner (0.63 V, 100 C) after placement with estimated parasitics and
-ideal clocks; hold is at the fast corner. Overflow and DRC count need global
-and detailed routing, which no run has reached yet.
+Every run that decided something, in order. WNS and TNS are setup at the
+slow corner (0.63 V, 100 C), hold is at the fast corner. Up to
+``tile-explore-grt`` they are placement figures with estimated parasitics and
+ideal clocks; from ``tile-route-1`` on they are the sign-off run's, with
+extracted parasitics and propagated clocks, in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +74,15 @@ and detailed routing, which no run has reached yet.
      - n/a
      - n/a
      - n/a
+   * - ``tile-route-1``
+     - 4f66ed9, b410976
+     - tile, GDS, views and full sign-off run
+     - -17.7
+     - -78.5
+     - +12.8
+     - 0
+     - 0
+     - 91.7 x 67.9 um, 3,922 um2 of cells (67%), 32,956 cells
 
 Records
 -------
@@ -84,3 +94,4 @@ Records
 - ``top_place_1.rst``: the top on its floorplan.
 - ``ci_function.rst``: function checks, coverage and mutants of both levels.
 - ``tile_explore_grt.rst``: the placed tile through a stock clock tree and global route.
+- ``tile_route_1.rst``: the tile routed, its views and its first full sign-off run.
