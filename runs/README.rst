@@ -83,6 +83,15 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - 0
      - 91.7 x 67.9 um, 3,922 um2 of cells (67%), 32,956 cells
+   * - ``tile-grt-margin``
+     - 4f66ed9 with a 25 ps margin
+     - tile, global route (experiment)
+     - -1.1
+     - -1.1
+     - +15.0
+     - 0
+     - n/a
+     - as ``tile-route-1``
 
 Records
 -------

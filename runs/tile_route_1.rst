@@ -88,3 +88,34 @@ route to 1 pins, expected 3``), and with placement estimates under the
 extracted parasitics it stopped with ``EST-0104 inconsistent parasitics
 state``. The routed slack that the session read before the repair equalled
 the sign-off figure (-17.7 ps setup, +12.3 ps hold at FF).
+
+Global route with a larger repair margin
+----------------------------------------
+
+To see whether repair at global route could leave room for the 18 ps that
+detailed routing takes, the tile was taken again from its clock tree
+database through global route with ``TILE_GRT_SETUP_MARGIN`` at 25 ps in
+place of 5 (run ``tile-grt-margin``, a copy of the run's database, stopped
+after global route).
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - endpoints repaired
+     - setup at SS after repair (ps)
+     - hold at FF (ps)
+   * - 5 ps
+     - 150
+     - +0.7
+     - +15.0
+   * - 25 ps
+     - 219 (2,320 cells resized, 2,086 of them to another Vt)
+     - -1.1
+     - +15.0
+
+The repair stops at the same place, so a larger margin buys nothing there.
+The path is the limit: a matched filter tap register behind its bank's clock
+gate launches about 25 ps after the mean clock (ICG and two buffer levels),
+and the product, carry-save tree and row carry after it take about 925 ps at
+SS. Detailed routing was not repeated.
