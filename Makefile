@@ -15,6 +15,8 @@ include tb/bench.mk
 include flow/caprx_tile/level.mk
 include flow/caprx/level.mk
 -include scripts/checks.mk
+include scripts/simulation.mk
+include scripts/measure.mk
 
 # Continuous integration: function checks of both levels, the tile placed,
 # its floorplan and scan targets, and the early constraint checks
@@ -32,3 +34,26 @@ ci-function:
 ci-early: tile-place top-synth
 	$(SIGNOFF) run signoff/caprx_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(THREADS) --out $(CI_OUT)/caprx_tile-early
 	$(SIGNOFF) run signoff/caprx.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/caprx-early
+
+# Full rebuild and sign-off: both levels to GDS and their hand-off views,
+# the sign-off command at each level, then the project's own scripts. Once
+# both levels are built, every check runs even when one before it failed,
+# and the summary lists each.
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+OWN_CHECKS := scan-shift four-state four-state-gates measure
+
+.PHONY: signoff handoff
+handoff: tile-handoff top-handoff
+
+signoff: handoff
+	@rm -f $(SIGNOFF_SUMMARY)
+	@for config in caprx_tile caprx; do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(THREADS) > $(BUILD)/signoff_$$config.log 2>&1; \
+		echo "$$config: exit $$? $$(tail -n 1 $(BUILD)/signoff_$$config.log)" >> $(SIGNOFF_SUMMARY); \
+	done
+	@for check in $(OWN_CHECKS); do \
+		$(MAKE) -k --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
+		echo "$$check: exit $$?" >> $(SIGNOFF_SUMMARY); \
+	done
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q -v -E "exit 0$$|exit 0 SIGNOFF PASS " $(SIGNOFF_SUMMARY)
