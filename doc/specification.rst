@@ -437,8 +437,8 @@ Top
 Floorplan and clocking
 ----------------------
 
-These figures are the first plan. The tile outline is fixed at RTL freeze
-from the synthesized area at 58% utilization.
+The table below is the first plan. The outlines that the flow uses were
+fixed at RTL freeze (see RTL freeze below).
 
 .. list-table:: Tile
    :header-rows: 1
@@ -463,6 +463,31 @@ tall. The strips around it are 16 um (south), 16 um (north), 14 um (west) and
 20 um (east), so the die is 456 x 268 um, 1.70:1. The channels hold rows for
 the DAC bus stages, repeaters, clock buffers and hold buffers, and their tap
 cells are placed by the flow's own script.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 42b55de, the last change to ``rtl/``. A later
+change needs a reason from a report, a review or a failing test, and its
+commit and run record give that reason.
+
+The tile outline follows from the synthesized cell area of that RTL,
+3,426.5 um2 (29,109 cells before scan, repair and the tree). At 58%
+utilization the core is 5,877.7 um2. With the plan's height over width of
+0.735 and 1 um margins, snapped to the site and row grid, the tile is
+91.654 x 67.896 um (core 89.586 x 65.610 um).
+
+The top outline is built from the tile outline. The column pitch is the tile
+width plus the 10 um channel, rounded up to 0.432 um (a multiple of the site
+and of the M5 pitch), which gives 101.952 um and channels of 10.298 um
+between lanes. The row pitch is the tile height plus 10 um, rounded up to two
+rows (0.54 um), which gives 78.300 um and channels of 10.404 um between
+bands. The strips are 14.256 um (west, rounded from 14 um), 16.200 um (south,
+from 16 um), 20.018 um (east) and 16.344 um (north), the last two set by
+rounding the die to the grid. The die is 431.784 x 257.040 um, 1.68:1.
+
+Clocks
+~~~~~~
 
 The clock budget is 100 ps of skew through the hierarchy: 40 ps inside a tile,
 30 ps between tile clock pins, and 30 ps between top registers and tile

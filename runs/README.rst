@@ -92,6 +92,15 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - n/a
      - as ``tile-route-1``
+   * - ``top-route-1``
+     - faa90ec, on ``tile-route-1``
+     - top, merged GDS, hand-off views and full sign-off run
+     - +13.6
+     - 0
+     - -13.0 (SS), -9.6 (FF)
+     - 0
+     - 0
+     - 431.8 x 257.0 um, 3,241 um2 of the top's own cells, 24,496 cells
 
 Records
 -------
@@ -104,3 +113,4 @@ Records
 - ``ci_function.rst``: function checks, coverage and mutants of both levels.
 - ``tile_explore_grt.rst``: the placed tile through a stock clock tree and global route.
 - ``tile_route_1.rst``: the tile routed, its views and its first full sign-off run.
+- ``top_route_1.rst``: the top routed and merged with the tile, its first full sign-off run and the own scripts.

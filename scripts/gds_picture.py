@@ -1,4 +1,4 @@
-"""Draws the metal layers of a routed GDS as a small PNG: GDS and PNG in."""
+"""Draws the metal layers of a routed GDS as a small PNG: GDS, PNG, width and the highest metal drawn."""
 
 import sys
 
@@ -10,7 +10,7 @@ METALS = [(19, 0x9e9e9e), (20, 0x1f77b4), (30, 0x2ca02c), (40, 0xd62728), (50, 0
           (60, 0xff7f0e), (70, 0x17becf), (80, 0x8c564b), (90, 0xe377c2)]
 
 
-def main(gds_path, png_path, width):
+def main(gds_path, png_path, width, top_metal):
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -22,7 +22,7 @@ def main(gds_path, png_path, width):
     if outline.empty() or not any(layout.find_layer(number, 0) is not None for number, _ in METALS):
         sys.exit(f"gds picture: {gds_path} has no metal shapes")
     view.clear_layers()
-    for number, colour in METALS:
+    for number, colour in METALS[:top_metal]:
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/0"
         node.fill_color = colour
@@ -37,4 +37,5 @@ def main(gds_path, png_path, width):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2], int(sys.argv[3]) if len(sys.argv) > 3 else 800)
+    main(sys.argv[1], sys.argv[2], int(sys.argv[3]) if len(sys.argv) > 3 else 800,
+         int(sys.argv[4]) if len(sys.argv) > 4 else len(METALS))

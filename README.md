@@ -10,34 +10,44 @@ packs the decisions and holds the register ring, twelve MSE monitors and a
 pass-through DAC bus. It is built on ASAP7 for 1.0 GHz and delivers twelve
 symbols per cycle (48 Gb/s raw).
 
-![Placed top: twelve tiles, DAC stages in the channels, monitors in the north strip](runs/pictures/caprx_placed.png)
+![Routed top, M2 to M7: twelve tiles, the top's M6 and M7 routing over them](runs/pictures/caprx_routed.png)
 
-The design is **not signed off**. Both levels are placed; clock trees,
-routing, GDS and the full sign-off run are the next work, and every open item
-is listed in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS and have had a
+full `signoff run` (runs `tile-route-1` and `top-route-1`): the tile is
+SIGNOFF OPEN with one setup miss of 17.7 ps, and every miss of either level
+is listed in `signoff/pending` with its figure. The RTL is frozen at commit
+42b55de (see the specification, section RTL freeze).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 12 symbols per cycle | 12 (`bench_symbols_per_cycle`) | `ci-function`, caprx_tb workload |
-| tile throughput | 1 symbol per cycle | 1 | `ci-function`, caprx_tile_tb workload |
-| bit-exact against the model | every output | all 7 tile cases and both top cases | `ci-function` |
+| throughput | 12 symbols per cycle | 12 (`bench_symbols_per_cycle`) | `ci-function`, `top-route-1` |
+| tile throughput | 1 symbol per cycle | 1 | `ci-function`, `tile-route-1` |
+| bit-exact against the model | every output | all 9 tile cases and the 3 top cases, on RTL and on the final netlists | `ci-function`, `tile-route-1`, `top-route-1` |
 | LMS loop | at most 8 cycles | 5 enabled edges (RTL assertion in every run) | `ci-function` |
-| tile timing at SS, placed | WNS no worse than -50 ps | -7.2 ps with the flow's constraints (one over-buffered scan hop), +6.0 ps on functional paths, TNS -7.2 ps; hold at FF +8.6 ps with ideal clocks | `tile-eq3` |
-| top timing at SS, placed | 1.0 GHz | WNS +30.4 ps, TNS 0, on the placed tile's Liberty | `top-place-1` |
-| tile size | 26,000 cells | 28,865 synthesized at EQ_TAPS 3 (+11%), 31,344 placed | `tile-eq3`, `size-sweep` |
-| top size | 14,000 cells of its own | 19,235 synthesized, 21,209 placed and 9,798 taps | `top-place-1` |
-| tile utilization at start | 58% | 58.2% (91.5 x 67.8 um) | `tile-eq3` |
-| block outline | about 1.7:1 | 430.4 x 257.0 um (1.67:1) | `top-place-1` |
-| channels | at most 12 um | 10.05 um between lanes, 10.54 um between bands | `top-place-1` |
-| SLVT share | at most 28% per level | tile 2.3%, top 0% | `tile-eq3`, `top-place-1` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `ci-function` |
-| mutants | 85% and 70% caught | tile 100% and 100%; top 93% and 95% (28 of 30, 19 of 20) | `ci-function` |
+| tile timing, routed | 1.0 GHz, setup and hold at SS, TT and FF | setup -17.7 ps at SS in func (15 endpoints), +139.2 ps in shift; hold +12.8 ps at FF | `tile-route-1` |
+| top timing, routed | 1.0 GHz | setup +13.6 ps at SS; hold -13.0 ps at SS, -8.7 ps at TT, -9.6 ps at FF | `top-route-1` |
+| flat timing of both levels | setup and hold met | func setup -17.7 ps, hold -36.3 ps at SS and -25.7 ps at FF; shift hold -30.8 ps at SS | `top-route-1` |
+| clock skew, tile | 40 ps | 32.8 ps at SS, extracted (insertion 182.7 ps mean) | `tile-route-1` |
+| clock skew through the hierarchy | at most 100 ps | 172.6 ps at SS, 112.4 ps at FF; tile clock pins 119 ps apart | `top-route-1` |
+| port skew | at most 50 ps | tile 10.1 ps; top 104.2 ps at SS | `tile-route-1`, `top-route-1` |
+| static drop | 3% (1% tile, 2% top) | tile 0.29%; top VDD 1.41%, VSS 4.57% | `tile-route-1`, `top-route-1` |
+| DRC | no class beyond a stock block's | tile clean; top 1,333 markers of M6.W.2 | `tile-route-1`, `top-route-1` |
+| LVS, antennas, routing | clean | clean at both levels (LVS by tracing, the kit has no deck) | `tile-route-1`, `top-route-1` |
+| tile size | 26,000 cells | 29,109 synthesized, 26,441 logic cells, 32,956 placed | `tile-route-1` |
+| top size | 14,000 cells of its own | 19,153 synthesized, 24,496 in the final netlist | `top-route-1` |
+| tile utilization at start | 58% | 58.3% (91.654 x 67.896 um), 67% routed | `tile-route-1` |
+| block outline | about 1.7:1 | 431.784 x 257.040 um (1.68:1) | `top-route-1` |
+| channels | at most 12 um | 10.298 um between lanes, 10.404 um between bands | `top-route-1` |
+| routing layers | tile M1 to M5, top to M7 | met at both levels | `tile-route-1`, `top-route-1` |
+| SLVT share | at most 28% per level | tile 7.9%, top 0.0% | `tile-route-1`, `top-route-1` |
+| scan | every register but the synchronizers' first stages, shift through every chain | tile 4 chains of 352; top 19 chains; shift simulation passes at both levels | `top-route-1` |
+| four-state reset | no control output unknown after reset | passes on RTL and on the final netlists | `top-route-1` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `ci-function`, `tile-route-1`, `top-route-1` |
+| mutants | 85% and 70% caught | tile 100% and 100%; top passes with 2 survivors, both in the bridge's delayed reset | `tile-route-1`, `top-route-1` |
 | DAC bus | exactly 2 cycles | 2 (port rule in every top run) | `ci-function`, caprx_tb dac |
 | ring response | at most 12 ring_clk cycles | 7 worst case by analysis, 6 in simulation | caprx_tb ring |
-| tile routability | M1 to M5 | global route with 0 overflow at 70% after a stock tree | `tile-explore-grt` |
-| skew, IR drop, DRC, LVS, routed timing | the specification's limits | not measured yet | open |
 
 The figures come from the runs recorded in `runs/`; the run names refer to
 its table.
@@ -61,11 +71,18 @@ its table.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the machine's OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys,
-Verilator and KLayout's Python module. Only `SIGNOFF PASS` from `signoff run`
-counts as signed off. The checks that the command does not make (scan shift
-simulation, flat timing, skew through the hierarchy, IR drop added per rail,
-the four-state simulation) are not written yet and stand as open rows in
-`signoff/pending`.
+Verilator, Icarus Verilog and KLayout's Python module. Only `SIGNOFF PASS`
+from `signoff run` counts as signed off. The checks that the command does not
+make are the project's own scripts in `scripts/`: the scan shift simulation
+of every chain (`make scan-shift`), the four-state reset simulation in Icarus
+(`make four-state four-state-gates`), flat timing of both levels together
+and clock skew through the hierarchy in OpenSTA (`make measure-flat-timing
+measure-skew`), the SLVT share, outline, utilization, channels and routing
+layers (`make measure-slvt measure-floorplan`) and the static drop of tile
+and top added per rail (`make measure-ir-sum`). Each has a self-test target
+that feeds it a bad input and expects it to fail (`scan-shift-selftest`,
+`four-state-selftest`, `measure-selftest`, `measure-selftest-flat`). Their
+misses stand in `signoff/pending` under keys without a colon.
 
 ## Building and testing
 
@@ -79,22 +96,42 @@ for both levels, takes the tile through placement with its floorplan and scan
 check, and runs `signoff run --early` on the placed tile and on the top's
 synthesized netlist. `.ci/run` installs what this needs and calls it.
 
+`make signoff` rebuilds both levels from a clean checkout to GDS and their
+hand-off views, runs `signoff run` on the tile and then on the top, and then
+the project's own scripts. Its stages took about four and a half hours
+together on 8 cores in the runs of `runs/`; `make signoff` itself has not yet
+been run in one piece from a clean checkout. Once both levels are built it
+runs every check even when one before it fails, and writes a summary to
+`build/signoff_summary.txt`; it fails unless both levels give SIGNOFF PASS and
+every own script passes. `make handoff` builds the hand-off views alone:
+`build/caprx_tile/handoff` and `build/caprx/handoff` hold the GDS, LEF,
+Liberty (tile, SS, TT and FF), netlist, SPEF and SDC.
+
 Other targets: `make bench` (both testbenches), `make cases` (regenerate the
-vectors), `make tile-place`, `make tile-abstract` (the tile's LEF and
-Liberty at SS, TT and FF), `make top-place`, `make check-floorplan`. The
-build folder is `build/`.
+vectors), `make tile-place`, `tile-cts`, `tile-route`, `tile-views`,
+`top-place`, `top-route`, `top-bumps` (the bump array of the drop analysis,
+written into `signoff/caprx.toml`) and `make check-floorplan`. The build
+folder is `build/`.
 
 ## Open
 
-- Clock trees, routing, GDS, the hand-off views from the routed tile, and a
-  full `signoff run` of both levels.
-- The project's own checks for scan shift, flat timing, skew through the
-  hierarchy, IR drop per rail and the four-state simulation.
-- Three surviving mutants at the top: a tile reference stage's clear, which
-  cannot show at the top within the minimum reset length (the tile's own
-  testbench catches it), and two in the bridge's delayed reset, whose only
-  effect is one extra read of tile 0 after a reset, invisible at the ports.
-- One scan hop of the tile carries 42 buffers from timing repair (run
-  `tile-eq3`), which is not understood yet.
-- The tile is 10.6% over its planned cell count at the smallest accepted
-  EQ_TAPS.
+Every miss of the sign-off runs and of the own scripts stands in
+`signoff/pending` with its figure. The classes are:
+
+- Tile setup at SS, -17.7 ps on the matched filter path behind the bank
+  clock gates. Detailed routing takes about 18 ps against the global route's
+  estimate, and neither a larger repair margin at global route nor an ECO in
+  the flow's session has closed it yet (run `tile-route-1`).
+- The top's clock tree: tile clock pins 119 ps apart, port skew 104 ps and
+  skew through the hierarchy 173 ps at SS, and 5 clock pins with 200 ps of
+  slew (run `top-route-1`). The top's hold misses (-13.0 ps, on scan hops
+  between top registers) and the flat hold misses on the DAC bus inputs
+  (-36.3 ps) are not traced yet; the skew is the first suspect.
+- The top's VSS drop (4.57% against 2.0%) and the M6 width markers at the
+  grid's stacked vias (run `top-route-1`).
+- Slew over 0.32 ns on 19 pins of the top (run `top-route-1`).
+- Two surviving mutants at the top, both in the bridge's delayed reset, whose
+  only effect is one extra read of tile 0 after a reset, invisible at the
+  ports.
+- The tile has 1,408 flops and 29,109 synthesized cells, against the plan's
+  3,400 and 26,000.
