@@ -36,18 +36,18 @@ ci-early: tile-place top-synth
 	$(SIGNOFF) run signoff/caprx.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/caprx-early
 
 # Full rebuild and sign-off: both levels to GDS and their hand-off views,
-# the sign-off command at each level, then the project's own scripts. Once
-# both levels are built, every check runs even when one before it failed,
-# and the summary lists each.
+# the tile's ECO, the sign-off command on the tile, its ECO and the top,
+# then the project's own scripts. Once both levels are built, every check
+# runs even when one before it failed, and the summary lists each.
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 OWN_CHECKS := scan-shift four-state four-state-gates measure
 
 .PHONY: signoff handoff
 handoff: tile-handoff top-handoff
 
-signoff: handoff
+signoff: handoff tile-eco
 	@rm -f $(SIGNOFF_SUMMARY)
-	@for config in caprx_tile caprx; do \
+	@for config in caprx_tile caprx_tile_eco caprx; do \
 		$(SIGNOFF) run signoff/$$config.toml -j $(THREADS) > $(BUILD)/signoff_$$config.log 2>&1; \
 		echo "$$config: exit $$? $$(tail -n 1 $(BUILD)/signoff_$$config.log)" >> $(SIGNOFF_SUMMARY); \
 	done

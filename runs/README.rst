@@ -101,6 +101,15 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - 0
      - 431.8 x 257.0 um, 3,241 um2 of the top's own cells, 24,496 cells
+   * - ``tile-eco-1``
+     - the ECO commit, on ``tile-route-1``
+     - tile, setup ECO by threshold swaps, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - as ``tile-route-1``, 359 cells to SLVT
 
 Records
 -------
@@ -113,4 +122,5 @@ Records
 - ``ci_function.rst``: function checks, coverage and mutants of both levels.
 - ``tile_explore_grt.rst``: the placed tile through a stock clock tree and global route.
 - ``tile_route_1.rst``: the tile routed, its views and its first full sign-off run.
+- ``tile_eco_1.rst``: the setup ECO of the routed tile, signed off.
 - ``top_route_1.rst``: the top routed and merged with the tile, its first full sign-off run and the own scripts.

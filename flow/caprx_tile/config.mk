@@ -73,5 +73,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Routed repair
+# Detailed routing cost up to 18 ps of setup against the global route's
+# estimate. The ECO on the routed tile swaps logic cells of the failing
+# paths to SLVT until every path has this margin.
+export TILE_ECO_SETUP_MARGIN = 5
+
 # Views
 export ABSTRACT_SOURCE = 6_final

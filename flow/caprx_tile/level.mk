@@ -8,6 +8,7 @@ TILE_FLOW := flow/caprx_tile
 TILE_CONFIG := $(abspath $(TILE_FLOW)/config.mk)
 TILE_WORK := $(abspath $(BUILD)/caprx_tile)
 TILE_RESULTS := $(TILE_WORK)/results/asap7/caprx_tile/base
+TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/caprx_tile/eco
 TILE_VIEW_RESULTS := $(TILE_WORK)/results/asap7/caprx_tile/views
 TILE_VIEWS := $(TILE_WORK)/views
 TILE_HANDOFF := $(TILE_WORK)/handoff
@@ -35,13 +36,14 @@ tile_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(TILE_VERILOG)"
 TILE_ORFS = $(call tile_orfs,$(TILE_CORES))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-views tile-abstract tile-handoff
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-views tile-abstract tile-handoff
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_WORK)/place_checks.log
 tile-cts: $(TILE_WORK)/clock_latency_cts.txt
 tile-route: $(TILE_WORK)/route_checks.log
+tile-eco: $(TILE_WORK)/eco_checks.log
 tile-views: $(TILE_VIEWS)/caprx_tile.lef
 tile-abstract: tile-views
 tile-handoff: $(TILE_HANDOFF)/caprx_tile.gds
@@ -62,6 +64,7 @@ $(eval $(call tile_settings,place,|Placement|,$(TILE_CORES)))
 $(eval $(call tile_settings,cts,|Clock tree|,$(TILE_CORES) $(TILE_DONT_USE)))
 $(eval $(call tile_settings,grt,|Global route|,$(TILE_CORES) $(TILE_DONT_USE)))
 $(eval $(call tile_settings,route,|Detailed route|,$(TILE_ROUTE_CORES)))
+$(eval $(call tile_settings,eco,|Routed repair|,$(TILE_DONT_USE)))
 $(eval $(call tile_settings,views,|Views|,))
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_VERILOG) constraints/caprx_tile/flow.sdc $(TILE_WORK)/synth.settings
@@ -140,6 +143,30 @@ $(TILE_WORK)/route_checks.log: $(TILE_RESULTS)/6_final.odb
 	grep -q -E "Number of violations = 0\.?$$" $@.new
 	grep -q "Found 0 net violations" $@.new
 	test -s $(TILE_RESULTS)/6_final.spef
+	mv $@.new $@
+
+# Setup ECO on a copy of the routed tile (threshold swaps on extracted
+# parasitics), then the stock finish stage and GDS. Its own sign-off
+# configuration is signoff/caprx_tile_eco.toml; the views and the hand-off
+# stay on the routed tile.
+TILE_ECO_LOGS := $(TILE_WORK)/logs/asap7/caprx_tile/eco
+$(TILE_ECO_RESULTS)/6_final.gds: $(TILE_WORK)/route_checks.log $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/timing_report.tcl $(TILE_WORK)/eco.settings
+	rm -rf $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS) $(TILE_WORK)/reports/asap7/caprx_tile/eco
+	mkdir -p $(TILE_ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/
+	set -o pipefail; $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco \
+		RUN_SCRIPT=$(abspath $(TILE_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_eco run > /dev/null
+	test -s $(TILE_ECO_RESULTS)/5_route.odb
+	rm $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/6_final.sdc
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco do-finish
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco do-gds
+
+$(TILE_WORK)/eco_checks.log: $(TILE_ECO_RESULTS)/6_final.gds
+	@rm -f $@
+	grep -h -E "FLW-0910|^slack|^eco round" $(TILE_ECO_LOGS)/5_eco.log > $@.new
+	cat $@.new
+	grep -q "FLW-0910" $@.new
+	test -s $(TILE_ECO_RESULTS)/6_final.spef
 	mv $@.new $@
 
 # LEF and Liberty of the routed tile, one corner per session, from the view
