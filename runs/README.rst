@@ -102,7 +102,7 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - 431.8 x 257.0 um, 3,241 um2 of the top's own cells, 24,496 cells
    * - ``tile-eco-1``
-     - the ECO commit, on ``tile-route-1``
+     - 5d74aed, on ``tile-route-1``
      - tile, setup ECO by threshold swaps, SIGNOFF PASS
      - +5.3
      - 0
