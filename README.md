@@ -13,9 +13,11 @@ symbols per cycle (48 Gb/s raw).
 ![Routed top, M2 to M7: twelve tiles, the top's M6 and M7 routing over them](runs/pictures/caprx_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a
-full `signoff run` (runs `tile-route-1` and `top-route-1`): the tile is
-SIGNOFF OPEN with one setup miss of 17.7 ps, and every miss of either level
-is listed in `signoff/pending` with its figure. The RTL is frozen at commit
+full `signoff run` (runs `tile-route-1` and `top-route-1`). The routed tile
+missed setup by 17.7 ps, and after a setup ECO on its routed database it
+gives SIGNOFF PASS (run `tile-eco-1`); the top, still built on the tile
+before the ECO, is not signed off. Every miss of either level is listed in
+`signoff/pending` with its figure. The RTL is frozen at commit
 42b55de (see the specification, section RTL freeze).
 
 ## Targets and results
@@ -26,7 +28,7 @@ is listed in `signoff/pending` with its figure. The RTL is frozen at commit
 | tile throughput | 1 symbol per cycle | 1 | `ci-function`, `tile-route-1` |
 | bit-exact against the model | every output | all 9 tile cases and the 3 top cases, on RTL and on the final netlists | `ci-function`, `tile-route-1`, `top-route-1` |
 | LMS loop | at most 8 cycles | 5 enabled edges (RTL assertion in every run) | `ci-function` |
-| tile timing, routed | 1.0 GHz, setup and hold at SS, TT and FF | setup -17.7 ps at SS in func (15 endpoints), +139.2 ps in shift; hold +12.8 ps at FF | `tile-route-1` |
+| tile timing, routed | 1.0 GHz, setup and hold at SS, TT and FF | setup -17.7 ps at SS in func (15 endpoints) before the ECO, +5.3 ps after it; hold +12.8 ps at FF | `tile-route-1`, `tile-eco-1` |
 | top timing, routed | 1.0 GHz | setup +13.6 ps at SS; hold -13.0 ps at SS, -8.7 ps at TT, -9.6 ps at FF | `top-route-1` |
 | flat timing of both levels | setup and hold met | func setup -17.7 ps, hold -36.3 ps at SS and -25.7 ps at FF; shift hold -30.8 ps at SS | `top-route-1` |
 | clock skew, tile | 40 ps | 32.8 ps at SS, extracted (insertion 182.7 ps mean) | `tile-route-1` |
@@ -41,7 +43,7 @@ is listed in `signoff/pending` with its figure. The RTL is frozen at commit
 | block outline | about 1.7:1 | 431.784 x 257.040 um (1.68:1) | `top-route-1` |
 | channels | at most 12 um | 10.298 um between lanes, 10.404 um between bands | `top-route-1` |
 | routing layers | tile M1 to M5, top to M7 | met at both levels | `tile-route-1`, `top-route-1` |
-| SLVT share | at most 28% per level | tile 7.9%, top 0.0% | `tile-route-1`, `top-route-1` |
+| SLVT share | at most 28% per level | tile 7.9%, 9.0% after the ECO (count of cells); top 0.0% | `tile-route-1`, `tile-eco-1`, `top-route-1` |
 | scan | every register but the synchronizers' first stages, shift through every chain | tile 4 chains of 352; top 19 chains; shift simulation passes at both levels | `top-route-1` |
 | four-state reset | no control output unknown after reset | passes on RTL and on the final netlists | `top-route-1` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `ci-function`, `tile-route-1`, `top-route-1` |
@@ -118,10 +120,10 @@ folder is `build/`.
 Every miss of the sign-off runs and of the own scripts stands in
 `signoff/pending` with its figure. The classes are:
 
-- Tile setup at SS, -17.7 ps on the matched filter path behind the bank
-  clock gates. Detailed routing takes about 18 ps against the global route's
-  estimate, and neither a larger repair margin at global route nor an ECO in
-  the flow's session has closed it yet (run `tile-route-1`).
+- The top is built on the routed tile before its ECO (run `tile-route-1`,
+  setup -17.7 ps at SS), so the top's `levels` check reads that OPEN run.
+  The ECO'd tile passes (run `tile-eco-1`); its views go into the next top
+  build.
 - The top's clock tree: tile clock pins 119 ps apart, port skew 104 ps and
   skew through the hierarchy 173 ps at SS, and 5 clock pins with 200 ps of
   slew (run `top-route-1`). The top's hold misses (-13.0 ps, on scan hops
