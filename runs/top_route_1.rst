@@ -53,8 +53,26 @@ Bench (16 runs), coverage, mutants, gate-level simulation, equivalence,
 LVS by tracing, routing, antennas, grid, placement and the macros' checks
 passed. The held request words and read data of the ring bridge are now
 listed as qualified crossings. A run of ``--only crossings`` passed with that
-entry, and a second full run was made with it and the pending list as it
-stands.
+entry, and a second full run (8 jobs, 41 minutes) was made with it and the
+pending list as it stands. It gave SIGNOFF OPEN: 23 groups passed, and ir,
+drc, slack, clocks, electrical and levels are open, each with its pending
+row. The worst setup and hold per mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup / hold (ps)
+     - TT setup / hold (ps)
+     - FF setup / hold (ps)
+   * - func
+     - +13.6 / -13.0
+     - +115.8 / -8.7
+     - +173.0 / -9.6
+   * - shift
+     - +612.9 / -13.0
+     - +724.5 / -8.7
+     - +784.8 / -9.6
 
 The clock tree is the main open class. The tree builder puts the twelve tile
 clock pins on the same tree as the top's clock gates, and the tile pins come
@@ -86,6 +104,8 @@ The project's own scripts on the final netlists:
      - FAIL, setup -17.7 ps (the tile's own miss), hold -36.3 ps at SS and -25.7 ps at FF on the DAC bus inputs of ``u_dac_stage1``
    * - flat timing, shift
      - FAIL, hold -30.8 ps at SS and -22.4 ps at FF
+   * - static drop added per rail
+     - FAIL, VSS 4.86% (0.29% tile, 4.57% top), VDD 1.63%, against 3%
 
 The flat runs read the flow's own extraction for both corners, where the
 sign-off run extracts each corner, so their hold figures differ. Why the DAC
