@@ -469,7 +469,10 @@ RTL freeze
 
 The RTL is frozen at commit 42b55de, the last change to ``rtl/``. A later
 change needs a reason from a report, a review or a failing test, and its
-commit and run record give that reason.
+commit and run record give that reason. The first routed runs of both levels
+(``tile-route-1``, ``tile-eco-1`` and ``top-route-1`` in the run records)
+called for no RTL change: the tile's setup miss closed by an ECO, and the
+top's misses lie in its clock tree, grid and hold repair.
 
 The tile outline follows from the synthesized cell area of that RTL,
 3,426.5 um2 (29,109 cells before scan, repair and the tree). At 58%
