@@ -922,6 +922,7 @@ module caprx_tb;
       logic [15:0] rdata;
       realtime first_time;
       int end_clk;
+      bit cut;
 
       address = writable[(offset * 7) % writable.size()];
       value = new_tile_value(centre, address, offset);
@@ -935,16 +936,21 @@ module caprx_tb;
           hold_reset(1'b0, 1'b1, MIN_RESET_CYCLES);
         end
       join
+      cut = reset_fall_time < u_ring.frame_sample_time;
       u_ring.allow_truncated = 1'b0;
       repeat (8) @(posedge ring_clk);
       u_ring.expect_silence(4, $sformatf("read-back offset %0d", offset));
       if (answered && status != 2'd0)
         fail($sformatf("read-back offset %0d: status %0d with rst_n high", offset, status));
+      if (answered && cut)
+        fail($sformatf("read-back offset %0d: answered, although ring_rst_n fell before the last byte", offset));
       if (answered)
         tile_image[centre][address] = written;
 
+      // A frame cut by the fall of ring_rst_n leaves its register as it was
       for (int t = centre - 1; t <= centre + 1; t++)
-        check_tile_image(t, t == centre ? address : -1, written, $sformatf("read-back offset %0d", offset));
+        check_tile_image(t, t == centre && !cut ? address : -1, written, $sformatf("read-back offset %0d%s", offset,
+                         cut ? ", frame cut by the reset" : ""));
       if (tile_image[centre][address] === written)
         made++;
       else
@@ -1085,12 +1091,70 @@ module caprx_tb;
              seen[0], seen[1], seen[2], seen[3]);
   endtask
 
+  // Reads whose frame meets the release of rst_n, which follows ring edge
+  // release_edge of the frame (first byte out at edge 0, last sampled at
+  // edge 4). Each is answered with status 1 or with the control word's reset
+  // value. A bridge clk half that kept its request toggle through the reset
+  // would make an access of its own at the release, and its acknowledge would
+  // answer the read of release_edge 1 with that access's data before the read
+  // is made. It keeps the toggle only after an odd number of performed
+  // requests, so the count since the last release is made odd before each
+  // reset.
+  task automatic release_read_sweep();
+    int performed_base;
+    int outcome [2] = '{0, 0};
+
+    performed_base = u_ring.status_count[0];
+    for (int release_edge = 0; release_edge <= 4; release_edge++) begin
+      int tile;
+      bit answered;
+      logic [1:0] status;
+      logic [15:0] rdata;
+      realtime first_time;
+      int end_clk;
+      logic [15:0] data;
+
+      tile = 1 + (seed + release_edge) % (TILES - 1);
+      if ((u_ring.status_count[0] - performed_base) % 2 == 0)
+        read_reg(4'(tile), 8'h31, data);
+
+      clk_edge();
+      rst_n <= 1'b0;
+      repeat (MIN_RESET_CYCLES) clk_edge();
+      @(posedge ring_clk);
+      fork
+        u_ring.access(1'b0, 4'(tile), 8'h30, 16'h0000, 4, 1'b0, answered, status, rdata, first_time, end_clk);
+        begin
+          repeat (release_edge + 1) @(posedge ring_clk);
+          clk_edge();
+          rst_n <= 1'b1;
+          performed_base = u_ring.status_count[0];
+        end
+      join
+
+      if (answered) begin
+        if (status == 2'd0 || status == 2'd1)
+          outcome[status]++;
+        else
+          fail($sformatf("read released at frame edge %0d: status %0d", release_edge, status));
+        if (status == 2'd0 && rdata !== 16'h0041)
+          fail($sformatf("read released at frame edge %0d: status 0 with control %h from tile %0d, expected 0041",
+                         release_edge, rdata, tile));
+      end
+      expect_reg(4'(tile), 8'h32, 16'(EQ_TAPS), $sformatf("params after a release at frame edge %0d", release_edge));
+    end
+    $display("release sweep: %0d reads answered with status 0, %0d with status 1", outcome[0], outcome[1]);
+    if (outcome[0] == 0 || outcome[1] == 0)
+      fail("the release sweep did not give both status 0 and status 1");
+  endtask
+
   // Reset in every clk cycle of a bridge transfer
   task automatic run_bridge(input bit main_side);
     int latency;
     int last_offset;
     int status_seen [4] = '{0, 0, 0, 0};
     int first_cycle_accesses = 0;
+    int cut_frames = 0;
     logic [15:0] current [TILES];
     logic [15:0] current_window = 16'd10;
     string side_name;
@@ -1124,6 +1188,7 @@ module caprx_tb;
       realtime request_sample_time;
       realtime released;
       realtime joined;
+      bit cut;
 
       tile = offset % TILES;
       kind = main_side ? offset % 3 : offset % 2;
@@ -1181,10 +1246,16 @@ module caprx_tb;
                            offset, rdata, reset_fall_time - request_sample_time, first_time - reset_fall_time));
         end
       end else begin
+        cut = reset_fall_time < request_sample_time;
+        if (cut)
+          cut_frames++;
         if (answered) begin
           status_seen[status]++;
           if (status != 2'd0)
             fail($sformatf("offset %0d: status %0d with rst_n high", offset, status));
+          if (cut)
+            fail($sformatf("offset %0d: answered, although ring_rst_n fell %0.1f ns before the last request byte",
+                           offset, request_sample_time - reset_fall_time));
         end
       end
       u_ring.allow_truncated = 1'b0;
@@ -1223,10 +1294,15 @@ module caprx_tb;
             current[other] = tile_written(8'h10, tap_value);
         end
 
-        // The transfer's write was made or not, and is not repeated
+        // The transfer's write was made or not, and is not repeated. The node
+        // ignores ring_in while ring_rst_n is low, so a frame whose last byte
+        // came after the fall must leave the register as it was.
         if (kind == 0) begin
           read_reg(target, address, data);
-          if (data !== value && !(data === ref_delay_now[tile] && !answered))
+          if (cut && data !== ref_delay_now[tile])
+            fail($sformatf("offset %0d: ref_delay %h, written %h although ring_rst_n fell before the last byte, before %h",
+                           offset, data, value, ref_delay_now[tile]));
+          else if (data !== value && !(data === ref_delay_now[tile] && !answered))
             fail($sformatf("offset %0d: ref_delay %h, written %h, before %h", offset, data, value,
                            ref_delay_now[tile]));
           second = 16'((data + 7) % 32);
@@ -1235,7 +1311,10 @@ module caprx_tb;
           ref_delay_now[tile] = second;
         end else begin
           read_reg(target, address, data);
-          if (data !== value && !(data === current_window && !answered))
+          if (cut && data !== current_window)
+            fail($sformatf("offset %0d: mse_window %h, written %h although ring_rst_n fell before the last byte, before %h",
+                           offset, data, value, current_window));
+          else if (data !== value && !(data === current_window && !answered))
             fail($sformatf("offset %0d: mse_window %h, written %h, before %h", offset, data, value,
                            current_window));
           second = 16'((data + 5) % 16);
@@ -1252,17 +1331,20 @@ module caprx_tb;
       u_ring.expect_silence(4, $sformatf("offset %0d", offset));
     end
 
-    $display("bridge %s: offsets 0 to %0d clk cycles, reference latency %0d, statuses 0/1/2/3 = %0d/%0d/%0d/%0d, %0d first-cycle accesses",
+    $display("bridge %s: offsets 0 to %0d clk cycles, reference latency %0d, statuses 0/1/2/3 = %0d/%0d/%0d/%0d, %0d first-cycle accesses, %0d frames cut by the reset",
              side_name, last_offset, latency, status_seen[0], status_seen[1], status_seen[2], status_seen[3],
-             first_cycle_accesses);
+             first_cycle_accesses, cut_frames);
     if (main_side && (status_seen[0] == 0 || status_seen[1] == 0 || status_seen[3] == 0))
       fail("the sweep did not give every one of status 0, 1 and 3");
     if (!main_side && status_seen[0] == 0)
       fail("the sweep gave no answered transfer");
+    if (!main_side && cut_frames == 0)
+      fail("the sweep gave no frame whose last byte came after the fall of ring_rst_n");
 
     if (main_side) begin
       main_reset_in_traffic(MIN_RESET_CYCLES, 60 + $urandom % 200);
       main_reset_in_traffic(120, 60 + $urandom % 200);
+      release_read_sweep();
     end else if (read_back) begin
       ring_reset_read_back();
     end
