@@ -111,3 +111,14 @@ The flat runs read the flow's own extraction for both corners, where the
 sign-off run extracts each corner, so their hold figures differ. Why the DAC
 bus inputs are the worst hold paths flat (-36.3 ps) while the top's own run
 has its worst on scan hops (-13.0 ps) has not been traced yet.
+
+The mutation run of the full sign-off left two survivors in the bridge's
+resets (a stage of the late top reset stuck at 0, and the ring reset's share
+of the clk half's reset stuck at 0). Both change what the ring returns: an
+unrequested read after rst_n that answers the next read early with data 0,
+and a ring request cut by ring_rst_n that is still performed. The top bench
+got a check for each (commit a63e2a2), each seen to fail on its mutant, and
+``signoff run signoff/caprx.toml --only bench,mutants`` then passed with no
+survivor (16 bench runs, 832 s). The bench's older check that each 16-cycle
+rst_n meets a request can fail on the real RTL when its random stream moves,
+so the new sweep runs after it; that check is a weakness to mend.

@@ -47,7 +47,7 @@ before the ECO, is not signed off. Every miss of either level is listed in
 | scan | every register but the synchronizers' first stages, shift through every chain | tile 4 chains of 352; top 19 chains; shift simulation passes at both levels | `top-route-1` |
 | four-state reset | no control output unknown after reset | passes on RTL and on the final netlists | `top-route-1` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `ci-function`, `tile-route-1`, `top-route-1` |
-| mutants | 85% and 70% caught | tile 100% and 100%; top passes with 2 survivors, both in the bridge's delayed reset | `tile-route-1`, `top-route-1` |
+| mutants | 85% and 70% caught | pass at both levels; the top's last two survivors (bridge resets) are caught since commit a63e2a2 | `tile-route-1`, `top-route-1` |
 | DAC bus | exactly 2 cycles | 2 (port rule in every top run) | `ci-function`, caprx_tb dac |
 | ring response | at most 12 ring_clk cycles | 7 worst case by analysis, 6 in simulation | caprx_tb ring |
 
@@ -132,8 +132,5 @@ Every miss of the sign-off runs and of the own scripts stands in
 - The top's VSS drop (4.57% against 2.0%) and the M6 width markers at the
   grid's stacked vias (run `top-route-1`).
 - Slew over 0.32 ns on 19 pins of the top (run `top-route-1`).
-- Two surviving mutants at the top, both in the bridge's delayed reset, whose
-  only effect is one extra read of tile 0 after a reset, invisible at the
-  ports.
 - The tile has 1,408 flops and 29,109 synthesized cells, against the plan's
   3,400 and 26,000.
