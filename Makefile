@@ -31,9 +31,15 @@ ci-function:
 	$(SIGNOFF) run signoff/caprx_tile.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/caprx_tile-function
 	$(SIGNOFF) run signoff/caprx.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/caprx-function
 
-ci-early: tile-place top-synth
+# The top is synthesized on the placed tile's views, in a folder of its own,
+# so that CI needs no routed tile.
+CI_TOP_WORK := $(abspath $(CI_OUT))/caprx
+
+ci-early: tile-place
+	$(MAKE) --no-print-directory tile-early-views
+	$(MAKE) --no-print-directory top-synth TOP_WORK=$(CI_TOP_WORK) TOP_TILE_VIEWS=$(TILE_EARLY_VIEWS)
 	$(SIGNOFF) run signoff/caprx_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(THREADS) --out $(CI_OUT)/caprx_tile-early
-	$(SIGNOFF) run signoff/caprx.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/caprx-early
+	$(SIGNOFF) run signoff/caprx.toml --early $(CI_TOP_WORK)/results/asap7/caprx/base/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/caprx-early
 
 # Full rebuild and sign-off: both levels to GDS and their hand-off views,
 # the tile's ECO, the sign-off command on the tile, its ECO and the top,

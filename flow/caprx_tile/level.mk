@@ -185,6 +185,26 @@ $(TILE_VIEWS)/caprx_tile.lef: $(TILE_WORK)/route_checks.log constraints/caprx_ti
 	$(PYTHON_EXE) $(TILE_FLOW)/view_check.py $(TILE_VIEWS)/caprx_tile_slow.lib $(TILE_VIEWS)/caprx_tile_typ.lib $(TILE_VIEWS)/caprx_tile_fast.lib
 	cp $(TILE_VIEW_RESULTS)/caprx_tile.lef $(TILE_VIEWS)/caprx_tile.lef
 
+# Views of the placed tile, for the top's early check in CI, which does not
+# route the tile. Their timing has no clock tree behind it.
+TILE_EARLY_RESULTS := $(TILE_WORK)/results/asap7/caprx_tile/early
+TILE_EARLY_VIEWS := $(TILE_WORK)/early_views
+
+.PHONY: tile-early-views
+tile-early-views: $(TILE_EARLY_VIEWS)/caprx_tile.lef
+
+$(TILE_EARLY_VIEWS)/caprx_tile.lef: $(TILE_WORK)/place_checks.log constraints/caprx_tile/view.sdc
+	rm -rf $(TILE_EARLY_RESULTS) $(TILE_EARLY_VIEWS)
+	mkdir -p $(TILE_EARLY_RESULTS) $(TILE_EARLY_VIEWS)
+	cp $(TILE_RESULTS)/3_place.odb $(TILE_EARLY_RESULTS)/3_place.odb
+	cp constraints/caprx_tile/view.sdc $(TILE_EARLY_RESULTS)/3_place.sdc
+	for corner in slow typ fast; do \
+		$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=early ABSTRACT_SOURCE=3_place CORNERS=$$corner \
+			do-generate_abstract || exit 1; \
+		cp $(TILE_EARLY_RESULTS)/caprx_tile_$$corner.lib $(TILE_EARLY_VIEWS)/ || exit 1; \
+	done
+	cp $(TILE_EARLY_RESULTS)/caprx_tile.lef $@
+
 # Hand-off: layout, views, netlist, parasitics and constraints of the routed tile
 $(TILE_HANDOFF)/caprx_tile.gds: $(TILE_VIEWS)/caprx_tile.lef
 	rm -rf $(TILE_HANDOFF)
