@@ -99,8 +99,9 @@ check, and runs `signoff run --early` on the placed tile and on the top's
 synthesized netlist. `.ci/run` installs what this needs and calls it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and their
-hand-off views, runs `signoff run` on the tile and then on the top, and then
-the project's own scripts. Its stages took about four and a half hours
+hand-off views, runs the tile's setup ECO (`make tile-eco`), runs `signoff
+run` on the tile, on the tile after its ECO (`signoff/caprx_tile_eco.toml`)
+and on the top, and then the project's own scripts. Its stages took about four and a half hours
 together on 8 cores in the runs of `runs/`; `make signoff` itself has not yet
 been run in one piece from a clean checkout. Once both levels are built it
 runs every check even when one before it fails, and writes a summary to
