@@ -96,7 +96,10 @@ which runs the model's self-test, checks that the committed cases are what
 the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`
 for both levels, takes the tile through placement with its floorplan and scan
 check, and runs `signoff run --early` on the placed tile and on the top's
-synthesized netlist. `.ci/run` installs what this needs and calls it.
+netlist, synthesized on views of the placed tile. `.ci/run` installs what
+this needs and calls it. From an empty build folder and an empty HOME, in a
+clean checkout of commit 7594f7c, it passed in 28 minutes on 4 threads, over
+the 20 minutes aimed at; the mutation runs take most of it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and their
 hand-off views, runs the tile's setup ECO (`make tile-eco`), runs `signoff
