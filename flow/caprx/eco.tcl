@@ -69,15 +69,68 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# Routing of the touched nets
-foreach name [lsort -unique $touched] {
+# Routing of the touched nets. The router computes pin access again for
+# every cell beside a new buffer, and a routed pin there can lose its access
+# point (DRT-1231): the nets of those neighbours are routed again as well.
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[string match eco_hold* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - 1000}] [$box yMin] [expr {[$box xMax] + 1000}] [$box yMax]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach window $boxes {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend touched [$net getName]
+        }
+      }
+      break
+    }
+  }
+}
+set touched [lsort -unique $touched]
+puts "eco: $neighbours cells beside the new buffers, [llength $touched] nets routed again"
+foreach name $touched {
   set net [$block findNet $name]
   if {$net != "NULL" && [$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+# A pin that still has no access point names a net to route again; each
+# attempt destroys that net's wires and routes once more.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $output -> name]} {
+    error "eco: detailed route attempt $attempt: $message"
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    error "eco: detailed route attempt $attempt: $message"
+  }
+  set net [$iterm getNet]
+  puts "eco: attempt $attempt stopped at $name, net [$net getName] routed again"
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -10,9 +10,8 @@ TOP_CONFIG := $(abspath $(TOP_FLOW)/config.mk)
 TOP_WORK := $(abspath $(BUILD)/caprx)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/caprx/base
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/caprx/eco
-# The hold ECO stage (top-eco) stops in its detailed route with DRT-1231
-# (run top-eco-1), so the routed top stands for the level until it routes.
-TOP_FINAL := $(TOP_RESULTS)
+# The level is the routed top after its hold ECO stage (top-eco).
+TOP_FINAL := $(TOP_ECO_RESULTS)
 TOP_LOGS := $(TOP_WORK)/logs/asap7/caprx/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/caprx/base
 TOP_HANDOFF := $(TOP_WORK)/handoff
@@ -128,7 +127,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/final.setting
 # Hold ECO on a copy of the routed top: the hold endpoints under the
 # margin in either mode at SS or FF, from the final extraction, get buffers
 # in front of them (eco.tcl); then the stock finish stage extracts again.
-# Once it routes, TOP_FINAL names it for sign-off, hand-off and checks.
+# TOP_FINAL names it for sign-off, hand-off and checks.
 TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/caprx/eco
 TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/caprx/eco
 $(TOP_WORK)/eco_endpoints.txt: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/eco.settings
