@@ -165,6 +165,24 @@ extracted parasitics and propagated clocks, in functional mode.
      - n/a
      - n/a
      - 78 hold buffers placed, not routed
+   * - ``top-eco-2``
+     - 26b347e, on ``top-route-3``
+     - top, hold ECO at 10 ps with neighbours and retries; the machine stopped in its second detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 148 hold buffers before 120 endpoints; first route stopped with DRT-1231
+   * - ``ci-lanes-2``
+     - 1f2f170
+     - CI from a clean worktree, three lanes, beside the clean sign-off run's tile flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 896 s, passed
 
 Records
 -------
@@ -181,3 +199,4 @@ Records
 - ``top_route_1.rst``: the top routed and merged with the tile, its first full sign-off run and the own scripts.
 - ``top_route_2.rst``: the designed clock distribution routed, the trials before it, and the naming fault.
 - ``top_route_3.rst``: the top signed off but for hold, its clock tree, grid and hold buffers, and the hold ECO that stopped.
+- ``top_eco_2.rst``: the second hold ECO, its DRT-1231 stop and the full detailed route that replaces its retries.
