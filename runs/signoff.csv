@@ -6,11 +6,11 @@ caprx,core_area_um2,109503
 caprx,die_area_um2,110986
 caprx,excepted_endpoints,200
 caprx,exceptions,13
-caprx,hold_slack_ns,-0.012111
+caprx,hold_slack_ns,0.008552
 caprx,max_delays_ns,1
 caprx,period_ns,1
 caprx,power_mw,178.634
-caprx,setup_slack_ns,0.011081
+caprx,setup_slack_ns,0.013616
 caprx,synth_cells,19153
 caprx,timed_endpoints,14628
 caprx,wire_length_um,417034
