@@ -100,7 +100,7 @@ Supply
 
 The block's supply pins are its M9 straps, 1.6 um wide and running the
 height of the core. VDD has 42 straps centred at x = 13.392 + 10 k um and
-VSS 43 straps at x = 8.392 + 10 k um (``top-route-3``). Below them the top
+VSS 43 straps at x = 8.392 + 10 k um (``top-route-3`` and ``signoff-clean-1``). Below them the top
 has horizontal 1.6 um M8 straps on a 4.32 um pitch, two of each rail over
 every band channel, and stacked vias down to the tiles' M5 straps.
 
@@ -142,13 +142,13 @@ Against the nominal 0.7 V the block uses:
      - sum
      - budget
    * - VDD
-     - 0.22% (1.55 mV, ``tile-signoff-2``)
-     - 1.68% (11.80 mV, ``top-route-3``)
+     - 0.22% (1.55 mV, ``signoff-clean-1``)
+     - 1.68% (11.80 mV, ``signoff-clean-1``)
      - 1.90% (13.35 mV)
      - 3%
    * - VSS
-     - 0.29% (2.02 mV, ``tile-signoff-2``)
-     - 1.75% (12.20 mV, ``top-route-3``)
+     - 0.29% (2.02 mV, ``signoff-clean-1``)
+     - 1.75% (12.20 mV, ``signoff-clean-1``)
      - 2.04% (14.22 mV)
      - 3%
 
@@ -177,19 +177,20 @@ included, with the sign-off extraction of each corner.
      - run
    * - ``clk``
      - 19,764
-     - 482.4 (448.6 to 518.0)
-     - 298.8 (275.9 to 317.2)
-     - ``top-route-3``
+     - 482.4 (448.6 to 519.1)
+     - 298.9 (275.9 to 318.1)
+     - ``signoff-clean-1``
    * - ``ring_clk``
      - 99
      - 127.3 (122.2 to 133.3)
      - 75.2 (71.9 to 78.3)
-     - ``top-route-3``
+     - ``signoff-clean-1``
 
 The port budgets count from the mean clock arrival at the top's own
-registers, which sign-off put at 468.6 ps (SS), 362.7 ps (TT) and 300.8 ps
+registers, which sign-off put at 468.2 ps (SS), 362.3 ps (TT) and 300.4 ps
 (FF) for ``clk``, and at 127.3, 94.2 and 75.2 ps for ``ring_clk``
-(``top-route-3``). The port registers lie within 25 ps of that mean.
+(``signoff-clean-1``). The port registers lie within 25 ps of that mean
+(19.5 ps at SS, 24.5 ps at FF).
 
 The skew budget through the hierarchy is 100 ps, made of 40 ps inside a
 tile, 30 ps between tile clock pins and 30 ps between top registers and tile
@@ -206,25 +207,28 @@ registers.
    * - inside a tile
      - 40
      - 32.4
-     - 22.1
-     - ``tile-signoff-2``
-   * - between tile clock pins
+     - 21.6
+     - ``signoff-clean-1``
+   * - between the tiles' mean arrivals
      - 30
-     - 13.8
-     - 10.2
-     - ``top-route-3``
-   * - top registers against the tiles' mean
+     - 16.3
+     - 12.7
+     - ``signoff-clean-1``
+   * - top registers, farthest from the tiles' mean
      - 30
-     - -26.4 to +11.2
-     - -18.2 to +22.3
-     - ``top-route-3``
+     - 36.2 (over its share)
+     - 22.7
+     - ``signoff-clean-1``
    * - through the hierarchy
      - 100
-     - 69.4
-     - 41.3
-     - ``top-route-3``
+     - 70.4
+     - 42.2
+     - ``signoff-clean-1``
 
-``ring_clk`` has 11.1 ps of skew at SS (``top-route-3``).
+The top's earliest register, ``g_lane[1].u_lane_input.smp_data[36]``, lies
+36.2 ps before the tiles' mean at SS, over the 30 ps share, while the total
+stays inside its 100 ps. ``ring_clk`` has 11.1 ps of skew at SS and 6.4 ps
+at FF (``signoff-clean-1``).
 
 Port budgets
 ------------
@@ -293,12 +297,10 @@ the wire to the pin must fit in 500 ps at SS. For the decisions, the chip's
 capturing register gets the 600 ps left of the cycle after the block's
 400 ps, less its own setup time and the uncertainty.
 
-Note that the block's own hold repair assumed the minimum delay of 0. At the
-top the DAC bus inputs of the first stage still miss hold by 12.1 ps at SS
-and 1.2 ps at FF, and by 0.2 and 2.1 ps in the flat analysis
-(``top-route-3``). Until that is closed, a chip driver whose ``dac_in_data``
-can change less than about 13 ps after the block's mean clock arrival is not
-covered.
+Note that the block's own hold repair assumed the minimum delay of 0. After
+the top's hold ECO, the top meets hold by +10.1 ps at SS and +8.6 ps at FF,
+and the flat analysis of both levels by +22.7 ps at SS and +6.2 ps at FF in
+func and +9.9 ps at FF in shift (``signoff-clean-1``).
 
 Resets
 ------
@@ -424,37 +426,38 @@ sign-off run.
      - total
      - run
    * - top's own cells
-     - 3.711
-     - 4.148
+     - 3.747
+     - 4.156
      - 0.034
-     - 7.893
-     - ``top-route-3``
+     - 7.938
+     - ``signoff-clean-1``
    * - one tile
      - 8.301
      - 5.853
      - 0.074
      - 14.228
-     - ``tile-signoff-2``
+     - ``signoff-clean-1``
    * - twelve tiles
      - 
      - 
      - 
      - 170.740
-     - ``tile-signoff-2``
+     - ``signoff-clean-1``
    * - block
      - 
      - 
      - 
-     - 178.634
-     - ``top-route-3``
+     - 178.678
+     - ``signoff-clean-1``
 
 That is 14.9 pJ per symbol, or 3.7 pJ per bit at 48 Gb/s. By cell group, the
-top's own cells take 2.552 mW in the clock network, 1.547 mW in registers
-and 3.794 mW in logic (``top-route-3``), and a tile 2.277, 2.082 and
-9.870 mW (``tile-signoff-2``). In ``top-route-1``, with the stock tree, the
-block took 179.4 mW and the top's own cells 8.942 mW.
+top's own cells take 2.551 mW in the clock network, 1.546 mW in registers
+and 3.840 mW in logic (``signoff-clean-1``), and a tile 2.277, 2.082 and
+9.870 mW (``tile-signoff-2``, repeated in ``signoff-clean-1``). In
+``top-route-1``, with the stock tree, the block took 179.4 mW and the top's
+own cells 8.942 mW.
 
-The activity annotates every pin, 81,790 of 81,790 at the top and 111,239
+The activity annotates every pin, 79,969 of 79,969 at the top and 111,239
 of 111,239 in a tile. The workloads differ, however. The tile's case runs
 2,600 cycles with ``pipe_en`` at 1 for 85% of them, while the top's workload
 test runs 18,866 cycles with ``adc_valid`` at 1 for only 8.6% of them.
@@ -472,11 +475,11 @@ the block.
      - SLVT share
      - run
    * - top's own cells
-     - 23,401
+     - 23,549
      - 0
      - 0
      - 0.0%
-     - ``top-route-3``
+     - ``signoff-clean-1``
    * - one tile
      - 30,345
      - 0
@@ -490,11 +493,11 @@ the block.
      - 9.0%
      - ``tile-eco-1``
    * - block
-     - 383,233
+     - 383,381
      - 0
      - 35,640
      - 8.5%
-     - ``top-route-3``, ``tile-signoff-2``
+     - ``signoff-clean-1``
 
 SLVT cells give more than half of the tile's leakage, 37.0 of 70.1 uW
 (``tile-route-1``) and 41.0 of 73.8 uW after the ECO (``tile-eco-1``).
@@ -510,7 +513,10 @@ Block level (``caprx/``):
 - ``caprx.gds``, the layout merged with the twelve tiles
 - ``caprx.lef``, the abstract
 - ``caprx.v``, the final netlist, with the tiles as instances of ``caprx_tile``
-- ``caprx_ss.spef`` and ``caprx_ff.spef``, the top's parasitics at SS and FF
+- ``caprx_ss.spef`` and ``caprx_ff.spef``, the top's parasitics at SS and FF;
+  the sign-off extraction uses one set of wire resistance and capacitance
+  for every corner, so the two files are the same (same md5 in the
+  manifest), and likewise for the tile
 - ``caprx_func.sdc`` and ``caprx_shift.sdc``, the constraints of both modes
 - ``caprx_ss.lib``, ``caprx_tt.lib`` and ``caprx_ff.lib``, the block's timing and power views
 
@@ -527,8 +533,8 @@ level only for flat analysis across both levels.
 Open items
 ----------
 
-The block is not signed off. These are the open items that affect
-integration, each with its figure.
+The block is not signed off as a whole (see the README). These are the open
+items that affect integration, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -537,23 +543,26 @@ integration, each with its figure.
    * - item
      - figure
      - run
-   * - hold at the top
-     - -12.1 ps at SS, -2.5 ps at TT, -1.2 ps at FF in both modes on 28, 14
-       and 7 endpoints, mostly the DAC bus inputs into the first stage; the
-       hold ECO stage that would mend them stopped in its detailed route
-     - ``top-route-3``, ``top-eco-1``
-   * - flat timing
-     - hold -0.2 ps at SS and -2.1 ps at FF (shift -2.7 ps at FF) on the same
-       DAC bus inputs; setup met
-     - ``top-route-3``
    * - timing views
-     - the views carry only the latest clock-to-output, so the earliest is 5
-       to 23 ps later in the views than in flat timing; a chip top reading
-       them sees hold that much better than it is
-     - ``liberty-check``
+     - ``liberty-check`` fails. The views carry only the latest
+       clock-to-output of each output, so the earliest is later in the views
+       than in flat timing: at SS by up to 17.1 ps on ``dac_out_data``,
+       14.3 ps on ``dec_data``, 7.9 ps on ``ring_out_data`` and 24.5 ps on
+       ``scan_out``; at FF the tile's by up to 7.7 ps. The latest
+       clock-to-output of ``dac_out_data[91]`` is 15.3 ps and of
+       ``scan_out[0]`` 41.7 ps earlier in the view than in flat timing, and
+       ``scan_in[7]`` has hold 12.8 ps better in the view. Every input arc of
+       the other ports agrees within 1 ps
+     - ``signoff-clean-1``
+   * - skew share
+     - the top's earliest register lies 36.2 ps before the tiles' mean at
+       SS against a 30 ps share; the 100 ps total holds (70.4 ps)
+     - ``signoff-clean-1``
 
-Until the hold misses are mended, the chip should keep at least 13 ps of
-extra minimum delay on the ``dac_in_data`` inputs at SS.
+Until the views are mended, the chip should time the block with the flat
+netlists and SPEF of both levels, or keep 25 ps of extra hold margin on the
+block's outputs and ``scan_in``, and 16 ps of extra setup margin on
+``dac_out_data`` (42 ps on ``scan_out``).
 
 The kit has no LVS deck, so the block's LVS was made by
 tracing the layout against the netlist.

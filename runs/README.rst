@@ -183,6 +183,24 @@ extracted parasitics and propagated clocks, in functional mode.
      - n/a
      - n/a
      - 896 s, passed
+   * - ``signoff-clean-1``
+     - 1f2f170
+     - ``make signoff`` in one piece from a clean worktree: tile SIGNOFF PASS; top with its hold ECO passes every group but ``record`` (stale hold figure); ``liberty-check`` fails
+     - +13.6
+     - 0
+     - +10.1 (SS), +8.6 (FF)
+     - 0
+     - stock classes only
+     - 148 ECO hold buffers; skew through the hierarchy 70.4 ps SS, 42.2 ps FF; block 178.68 mW
+   * - ``release-runs-1``
+     - d8f8608, on the build of ``signoff-clean-1``
+     - ``signoff run --release`` of both levels: SIGNOFF PASS at both
+     - +13.6
+     - 0
+     - +10.1 (SS), +8.6 (FF)
+     - 0
+     - stock classes only
+     - record renewed at d8f8608
 
 Records
 -------
@@ -200,3 +218,5 @@ Records
 - ``top_route_2.rst``: the designed clock distribution routed, the trials before it, and the naming fault.
 - ``top_route_3.rst``: the top signed off but for hold, its clock tree, grid and hold buffers, and the hold ECO that stopped.
 - ``top_eco_2.rst``: the second hold ECO, its DRT-1231 stop and the full detailed route that replaces its retries.
+- ``signoff_clean_1.rst``: the one-piece ``make signoff`` from a clean worktree, with its stage times, the top's hold ECO and the own scripts.
+- ``release_runs_1.rst``: the release runs of both levels.

@@ -12,49 +12,51 @@ symbols per cycle (48 Gb/s raw).
 
 ![Routed top, M2 to M7: twelve tiles, the top's M6 and M7 routing over them](runs/pictures/caprx_routed.png)
 
-The design is **not signed off**. The tile, after a setup ECO by threshold
-swaps that `make` runs on its routed database, gives SIGNOFF PASS (run
-`tile-signoff-2`). The top, built on that tile with the designed clock
-distribution of the specification (section Clocking), passes every sign-off
-group but slack in run `top-route-3`: 28 endpoints miss hold by up to
-12.1 ps at SS (the DAC bus inputs and a few scan hops). A hold ECO stage on
-the routed top (`make top-eco`, run `top-eco-1`) inserted 78 buffers in
-front of them but stopped in its detailed route with DRT-1231, so the
-routed top without it stands for the level. `make signoff` has not yet been run in one piece
-from a clean checkout. Every miss is listed in `signoff/pending` with its
-figure. The RTL is frozen at commit 42b55de (see the specification, section
-RTL freeze).
+Sign-off status. In the one-piece `make signoff` of a clean worktree at
+commit 1f2f170 (run `signoff-clean-1`), the tile gave SIGNOFF PASS. The top,
+after its scripted hold ECO on the routed database (`make top-eco`: 148
+buffers, a full detailed route from the kept global routes), passed every
+sign-off group, slack among them (hold +10.1 ps at SS, +8.6 ps at FF).
+It failed only `record`: `runs/signoff.csv` still held the hold slack from
+before the ECO. The record was renewed at d8f8608. The release runs at
+d8f8608 on that run's build gave SIGNOFF PASS for both levels
+(`runs/release_runs_1.rst`). The design is **not signed off as a whole**, and
+release 1.0 is not made, for two reasons. No `make signoff` has yet passed in
+one piece. And one own script, `liberty-check`, fails: the hand-off Liberty
+views disagree with flat timing by up to 22 ps on some outputs (see Open).
+Every miss is listed in `signoff/pending` with its figure. The RTL is frozen
+at commit 42b55de (see the specification, section RTL freeze).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 12 symbols per cycle | 12 (`bench_symbols_per_cycle`) | `ci-function`, `top-route-3` |
+| throughput | 12 symbols per cycle | 12 (`bench_symbols_per_cycle`) | `ci-function`, `signoff-clean-1` |
 | tile throughput | 1 symbol per cycle | 1 | `ci-function`, `tile-signoff-2` |
-| bit-exact against the model | every output | all 9 tile cases and the 3 top cases, on RTL and on the final netlists | `ci-function`, `tile-signoff-2`, `top-route-3` |
+| bit-exact against the model | every output | all 9 tile cases and the 3 top cases, on RTL and on the final netlists | `ci-function`, `signoff-clean-1` |
 | LMS loop | at most 8 cycles | 5 enabled edges (RTL assertion in every run) | `ci-function` |
-| tile timing, routed | 1.0 GHz, setup and hold at SS, TT and FF | setup +5.3 ps at SS, hold +12.8 ps at FF, both modes; SIGNOFF PASS | `tile-signoff-2` |
-| top timing, routed | 1.0 GHz | setup met in both modes; hold -12.1 ps at SS, -2.5 ps at TT, -1.2 ps at FF (28, 14 and 7 endpoints) | `top-route-3` |
-| flat timing of both levels | setup and hold met | func: setup +5.2 ps at SS, hold -0.2 ps at SS and -2.1 ps at FF | `top-route-3` |
+| tile timing, routed | 1.0 GHz, setup and hold at SS, TT and FF | setup +5.3 ps at SS, hold +12.8 ps at FF, both modes; SIGNOFF PASS | `signoff-clean-1`, as `tile-signoff-2` |
+| top timing, routed | 1.0 GHz | after the hold ECO, both modes: setup +13.6 ps at SS; hold +10.1 ps at SS, +13.1 ps at TT, +8.6 ps at FF (before it -12.1, -2.5 and -1.2 ps in `top-route-3`) | `signoff-clean-1` |
+| flat timing of both levels | setup and hold met | func: setup +5.2 ps at SS, hold +22.7 ps at SS and +6.2 ps at FF; shift: setup +884.9 ps at SS, hold +22.7 ps at SS and +9.9 ps at FF | `signoff-clean-1` |
 | clock skew, tile | 40 ps | 32.4 ps at SS, extracted (insertion 182.7 ps mean) | `tile-signoff-2` |
-| clock skew through the hierarchy | at most 100 ps | 69.4 ps at SS, 41.3 ps at FF over 19,764 registers; tile clock pins 13.8 ps apart at SS | `top-route-3` |
-| port skew, clock slew | at most 50 ps, 60 ps at TT | sign-off's clocks group passes at both levels | `tile-signoff-2`, `top-route-3` |
-| static drop | 3% (1% tile, 2% top) | tile 0.29%; top VDD 1.68%, VSS 1.75%; summed per rail 1.90% and 2.04% (`measure-ir-sum`) | `tile-signoff-2`, `top-route-3` |
-| DRC | no class beyond a stock block's | tile clean; top only the 16 classes that stock blocks break | `tile-signoff-2`, `top-route-3` |
-| LVS, antennas, routing | clean | clean at both levels (LVS by tracing, the kit has no deck) | `tile-signoff-2`, `top-route-3` |
-| slew and load | Liberty limits | no pin over them at either level | `tile-signoff-2`, `top-route-3` |
+| clock skew through the hierarchy | at most 100 ps | 70.4 ps at SS, 42.2 ps at FF over 19,764 registers (`measure-skew`); tile means 16.3 ps apart at SS | `signoff-clean-1` |
+| port skew, clock slew | at most 50 ps, 60 ps at TT | top port skew 19.5 ps at SS, 24.5 ps at FF, worst clock pin slew 35.8 ps at TT; the clocks group passes at both levels | `signoff-clean-1` |
+| static drop | 3% (1% tile, 2% top) | tile 0.29%; top VDD 1.68%, VSS 1.75%; summed per rail 1.90% and 2.04% (`measure-ir-sum`) | `signoff-clean-1` |
+| DRC | no class beyond a stock block's | tile clean; top only the 16 classes that stock blocks break | `signoff-clean-1` |
+| LVS, antennas, routing | clean | clean at both levels (LVS by tracing, the kit has no deck; the kit has no antenna rules) | `signoff-clean-1` |
+| slew and load | Liberty limits | no pin over them at either level | `signoff-clean-1` |
 | tile utilization at start | 58% | 58.3% (91.654 x 67.896 um), 67% routed | `tile-route-1` |
-| block outline | about 1.7:1, fixed at RTL freeze | 431.784 x 257.040 um (1.68:1), in the die_area goals of both levels | `top-route-3` |
+| block outline | about 1.7:1, fixed at RTL freeze | 431.784 x 257.040 um (1.68:1), in the die_area goals of both levels | `signoff-clean-1` |
 | channels | at most 12 um | 10.298 um between lanes, 10.404 um between bands | `top-route-1` |
-| routing layers | tile M1 to M5, top to M7 | met at both levels | `tile-signoff-2`, `top-route-3` |
-| SLVT share | at most 28% per level | tile 9.0% (count of cells); top 0.0% (`measure-slvt`) | `tile-signoff-2`, `top-route-3` |
-| scan | every register but the synchronizers' first stages, shift through every chain | tile 4 chains of 352; top 19 chains; shift simulation passes at both levels | `top-route-3` |
-| four-state reset | no control output unknown after reset | passes on RTL and on the final netlists | `top-route-3` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `ci-function`, `tile-signoff-2`, `top-route-3` |
-| mutants | 85% and 70% caught | pass at both levels with no survivor; mutant 20 (a bridge reset) is caught at 29 of 73 release offsets, the other 44 show no effect at any port | `ci-function`, `top-route-3` |
+| routing layers | tile M1 to M5, top to M7 | met at both levels | `signoff-clean-1` |
+| SLVT share | at most 28% per level | tile 9.0% (count of cells); top 0.0% (`measure-slvt`) | `signoff-clean-1` |
+| scan | every register but the synchronizers' first stages, shift through every chain | tile 4 chains of 352; top 19 chains; shift simulation passes at both levels | `signoff-clean-1` |
+| four-state reset | no control output unknown after reset | passes on RTL and on the final netlists | `signoff-clean-1` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `ci-function`, `signoff-clean-1` |
+| mutants | 85% and 70% caught | pass at both levels with no survivor; mutant 20 (a bridge reset) is caught at 29 of 73 release offsets, the other 44 show no effect at any port | `ci-function`, `signoff-clean-1` |
 | DAC bus | exactly 2 cycles | 2 (port rule in every top run) | `ci-function`, caprx_tb dac |
 | ring response | at most 12 ring_clk cycles | 7 worst case by analysis, 6 in simulation | caprx_tb ring |
-| CI | about 20 minutes | 1,003 s from a clean worktree of 32b8fb4, empty HOME and build folder | `ci-lanes` |
+| CI | about 20 minutes | 896 s from a clean worktree of 1f2f170, empty HOME and build folder, beside the clean sign-off run | `ci-lanes-2` |
 
 Sizes. The plan estimated about 26,000 cells for a tile and 14,000 for the
 top's own logic, about 326,000 for the block. The corrected plan in the
@@ -68,13 +70,27 @@ are, since the filter's and equalizer's Booth rows and carry-save trees hold
 | top, own cells | 14,000 cells | 19,153 cells, 2,967 flops | 24,484 (`top-route-1`) |
 | block | about 326,000 | 368,461 | 419,956 |
 
-Power at TT with the sustained workload's activity (sign-off's power group,
+Power at TT with the workload test's activity (sign-off's power group,
 100% of pins annotated): a tile takes 14.23 mW (8.30 internal, 5.85
-switching, 0.07 leakage, run `tile-signoff-2`), and the block 179.4 mW in
-`top-route-1`; the integration notes give the split by level.
+switching, 0.07 leakage), and the block 178.68 mW: 170.74 mW in the twelve
+tiles and 7.94 mW in the top's own cells (3.75 internal, 4.16 switching,
+0.03 leakage), run `signoff-clean-1`. The integration notes give the split
+by level and the Vt counts.
 
 The figures come from the runs recorded in `runs/`; the run names refer to
 its table.
+
+## Release
+
+Release 1.0 is not made. The release runs (`signoff run
+signoff/NAME.toml --release`) at d8f8608, on the build of the clean run
+`signoff-clean-1`, gave SIGNOFF PASS for caprx_tile (707 s) and caprx
+(2,647 s). The clean run took about five hours. The hand-off views of that
+run (GDS, LEF, netlist, SPEF at SS and FF, SDC by mode, Liberty at SS, TT
+and FF of both levels) are listed with sizes and md5 in its
+`build/handoff/MANIFEST.txt` (commit 1f2f170). Still needed for 1.0: one
+`make signoff` that passes in one piece, and views that pass
+`liberty-check`.
 
 ## Layout of the repository
 
@@ -130,9 +146,11 @@ top's build and `signoff run`, the top's Liberty views
 and the hand-off manifest, and then the project's own scripts. It writes the
 time of each stage to `build/signoff_times.txt` and a summary to
 `build/signoff_summary.txt`, and fails unless both levels give SIGNOFF PASS
-and every own script passes. It has not yet been run in one piece; its
-stages were run one by one in the runs of `runs/`, about three and a half
-hours together. A stage reruns when the content of its inputs changes, not
+and every own script passes. Run in one piece at 1f2f170
+(`signoff-clean-1`), it took about five hours: 99 minutes for the tile, 126
+for the top with its hold ECO, 33 for the top's `signoff run` (the tile's ran
+beside the top's build), then the views and the own scripts. It failed on the
+top's `record` check and on `liberty-check`. A stage reruns when the content of its inputs changes, not
 their dates. `make handoff` builds the hand-off alone: GDS, LEF, netlist,
 SPEF at SS and FF from the sign-off extraction, SDC by mode and Liberty at
 SS, TT and FF of both levels, listed with sizes, md5 and commit in
@@ -150,21 +168,23 @@ and `make check-floorplan`. The build folder is `build/`.
 Every miss of the sign-off runs and of the own scripts stands in
 `signoff/pending` with its figure. The classes are:
 
-- Top hold: 28 endpoints at SS, 14 at TT and 7 at FF miss by up to 12.1 ps
-  (run `top-route-3`), mostly the DAC bus inputs into `u_dac_stage1`; the
-  flat run misses by 0.2 ps at SS and 2.1 ps at FF on the same endpoints.
-  The top's hold ECO stage (`top-eco-1`) inserted 78 buffers in front of
-  them and stopped in its detailed route with DRT-1231 (a pin without an
-  access point); it is not part of `make signoff` until it routes.
-- The Liberty views carry one clock-to-output per output, the latest, so
-  the earliest clock-to-output is up to 17 ps later in the views than in
-  flat timing, and the top's `dac_out_data` and `scan_out` latest
-  clock-to-output is 15 and 41 ps early at SS (`liberty-check` on
-  `top-route-3`); a chip top reading the views sees hold that much better
-  than it is.
+- `liberty-check` fails (`signoff-clean-1`). The hand-off Liberty views
+  carry one clock-to-output arc per output, the latest, so the earliest
+  clock-to-output is up to about 24 ps later in the views than in flat
+  timing. The top's `dac_out_data` and `scan_out` latest clock-to-output is
+  up to 22 ps early, since the port nets driven from 88 to 119 um inside
+  the edge are lumped into a capacitance. The tile's view was written on an
+  ideal clock edge, while its clock pins in the top see 59 to 86 ps of
+  slew. A chip top reading the views sees hold better than it is by these
+  amounts. The fixes traced so far are given in `signoff/pending`.
+- No `make signoff` has given SIGNOFF PASS in one piece. The run at
+  1f2f170 failed the top's `record` check on the hold figure from before the
+  ECO, which has since been renewed (d8f8608), and on `liberty-check`.
 - The clock review's open findings: the 30 ps share between top and tile
   registers is exceeded at FF at the clock tree stage (33.5 ps, CLK-2), and
   the feeds from the register pair buffers to the taps are long and slow
   (CLK-7), though every clock pin meets its slew limit.
 - Mutant 20 is caught at 29 of the 73 release offsets of the bench's sweep.
-- `make signoff` has not been run in one piece from a clean checkout.
+- The sign-off extraction has one set of wire resistance and capacitance
+  for every corner, so the hand-off SPEF files at SS and FF are the same
+  file (same md5 in the manifest).
