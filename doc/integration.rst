@@ -561,8 +561,9 @@ items that affect integration, each with its figure.
 
 Until the views are mended, the chip should time the block with the flat
 netlists and SPEF of both levels, or keep 25 ps of extra hold margin on the
-block's outputs and ``scan_in``, and 16 ps of extra setup margin on
-``dac_out_data`` (42 ps on ``scan_out``).
+block's outputs and ``scan_in``, and 20 ps of extra setup margin on
+``dac_out_data`` (42 ps on ``scan_out``); at FF the view gives
+``dac_out_data[91]`` a latest clock-to-output 19.5 ps early.
 
 The kit has no LVS deck, so the block's LVS was made by
 tracing the layout against the netlist.

@@ -2,8 +2,8 @@ Clean sign-off run (signoff-clean-1)
 ====================================
 
 ``make signoff`` in one piece at commit 1f2f170, in a fresh git worktree
-with an empty build folder, started 17:30:41 UTC and ended at the last own
-script (times below, from ``build/signoff_times.txt``). CI (``ci-lanes-2``)
+with an empty build folder, from 17:30:41 to 22:51:50 UTC (5 h 21 min;
+times below, from ``build/signoff_times.txt``). It exited with status 2. CI (``ci-lanes-2``)
 ran beside its first half hour.
 
 Verdicts
@@ -62,9 +62,12 @@ Stage times
    * - scan shift, four-state on RTL and on the final netlists
      - 22:06:57
      - 15
-   * - measure (SLVT, floorplan, drop per rail, skew at SS and FF, flat timing) and liberty-check
-     - see the end of this record
-     -
+   * - measure (SLVT, floorplan, drop per rail, skew at SS and FF, flat timing)
+     - 22:32:54
+     - 26
+   * - liberty-check (views of both levels at SS, TT and FF against flat timing)
+     - 22:51:50
+     - 19
 
 Top hold ECO
 ------------
@@ -143,9 +146,12 @@ Own scripts
   +9.9 ps at FF. Before the ECO (``top-route-3``) the flat hold missed by
   0.2 ps at SS and 2.7 ps at FF; its pending row is removed.
 
-``liberty-check`` failed on every view it compared (tile at SS, TT and FF
-on 84 items each, all earliest clock-to-output; the top at SS on 747
-items). Worst differences, model less flat, at SS:
+``liberty-check`` (exit 2) failed on every view it compared: the tile's at
+SS, TT and FF on 84 items each, all earliest clock-to-output; the top's on
+747 items at SS, 745 at TT and 722 at FF. At FF the worst are
+``dac_out_data[91]`` latest clock-to-output -19.5 ps, ``scan_out[0]``
+-33.3 ps and ``scan_in[7]`` hold -6.4 ps. Worst differences, model less
+flat, at SS:
 
 .. code-block:: text
 

@@ -85,7 +85,7 @@ its table.
 Release 1.0 is not made. The release runs (`signoff run
 signoff/NAME.toml --release`) at d8f8608, on the build of the clean run
 `signoff-clean-1`, gave SIGNOFF PASS for caprx_tile (707 s) and caprx
-(2,647 s). The clean run took about five hours. The hand-off views of that
+(2,647 s). The clean run took 5 h 21 min. The hand-off views of that
 run (GDS, LEF, netlist, SPEF at SS and FF, SDC by mode, Liberty at SS, TT
 and FF of both levels) are listed with sizes and md5 in its
 `build/handoff/MANIFEST.txt` (commit 1f2f170). Still needed for 1.0: one
@@ -147,7 +147,7 @@ and the hand-off manifest, and then the project's own scripts. It writes the
 time of each stage to `build/signoff_times.txt` and a summary to
 `build/signoff_summary.txt`, and fails unless both levels give SIGNOFF PASS
 and every own script passes. Run in one piece at 1f2f170
-(`signoff-clean-1`), it took about five hours: 99 minutes for the tile, 126
+(`signoff-clean-1`), it took 5 h 21 min: 99 minutes for the tile, 126
 for the top with its hold ECO, 33 for the top's `signoff run` (the tile's ran
 beside the top's build), then the views and the own scripts. It failed on the
 top's `record` check and on `liberty-check`. A stage reruns when the content of its inputs changes, not
