@@ -23,7 +23,8 @@ d8f8608 on that run's build gave SIGNOFF PASS for both levels
 (`runs/release_runs_1.rst`). The design is **not signed off as a whole**, and
 release 1.0 is not made, for two reasons. No `make signoff` has yet passed in
 one piece. And one own script, `liberty-check`, fails: the hand-off Liberty
-views disagree with flat timing by up to 22 ps on some outputs (see Open).
+views disagree with flat timing on the outputs, by up to 20 ps on the DAC
+bus and 42 ps on `scan_out[0]` (see Open).
 Every miss is listed in `signoff/pending` with its figure. The RTL is frozen
 at commit 42b55de (see the specification, section RTL freeze).
 
@@ -138,7 +139,8 @@ placement with its floorplan and scan check and `signoff run --early` on the
 placed tile and on the top's netlist, synthesized on views of the placed
 tile (4 threads). `.ci/run` installs what this needs and calls it. From an
 empty build folder and an empty HOME, in a clean worktree of commit
-32b8fb4, it passed in 1,003 s (16.7 minutes).
+1f2f170, it passed in 896 s (run `ci-lanes-2`, beside the first half hour
+of the clean sign-off run).
 
 `make signoff` rebuilds both levels from a clean checkout: the tile to GDS
 with its setup ECO and its views, then the tile's `signoff run` beside the
@@ -170,9 +172,10 @@ Every miss of the sign-off runs and of the own scripts stands in
 
 - `liberty-check` fails (`signoff-clean-1`). The hand-off Liberty views
   carry one clock-to-output arc per output, the latest, so the earliest
-  clock-to-output is up to about 24 ps later in the views than in flat
-  timing. The top's `dac_out_data` and `scan_out` latest clock-to-output is
-  up to 22 ps early, since the port nets driven from 88 to 119 um inside
+  clock-to-output is up to 24.5 ps later in the views than in flat
+  timing (SS). The top's `dac_out_data` and `scan_out` latest
+  clock-to-output is up to 19.5 ps (FF) and 41.7 ps (SS) early in the
+  views, since the port nets driven from 88 to 119 um inside
   the edge are lumped into a capacitance. The tile's view was written on an
   ideal clock edge, while its clock pins in the top see 59 to 86 ps of
   slew. A chip top reading the views sees hold better than it is by these
