@@ -9,12 +9,12 @@ HANDOFF_THREADS ?= $(THREADS)
 # the command line. Files are named by level and process corner.
 TOP_VIEW_RESULTS := $(TOP_WORK)/results/asap7/caprx/views
 TOP_VIEWS := $(TOP_WORK)/views
-TOP_VIEW_LIBS := $(TOP_VIEWS)/caprx_ss.lib $(TOP_VIEWS)/caprx_tt.lib $(TOP_VIEWS)/caprx_ff.lib
+TOP_VIEW_LIBS := $(foreach corner,ss tt ff,$(TOP_VIEWS)/caprx_$(corner).lib $(TOP_VIEWS)/caprx_$(corner)_min.lib)
 
 .PHONY: top-views
 top-views: $(TOP_VIEW_LIBS)
 
-$(eval $(call top_settings,views,|None|,$(TOP_TILE_VIEWS),constraints/caprx/view.sdc))
+$(eval $(call top_settings,views,|None|,$(TOP_TILE_VIEWS),constraints/caprx/view.sdc scripts/min_view.tcl scripts/min_view.py))
 
 $(TOP_VIEW_LIBS) &: $(TOP_FINAL)/6_final.odb $(TOP_WORK)/tile_views.sum $(TOP_WORK)/views.settings
 	rm -rf $(TOP_VIEW_RESULTS) $(TOP_VIEWS)
@@ -30,6 +30,13 @@ $(TOP_VIEW_LIBS) &: $(TOP_FINAL)/6_final.odb $(TOP_WORK)/tile_views.sum $(TOP_WO
 		if [ "$$tiles" != "caprx_tile_$$corner.lib" ]; then \
 			echo "FAIL: the $$corner session read the tile views '$$tiles'" >&2; exit 1; fi; \
 		cp $(TOP_VIEW_RESULTS)/caprx_$$corner.lib $(TOP_VIEWS)/caprx_$${pair#*:}.lib || exit 1; \
+		$(TOP_ORFS) FLOW_VARIANT=views CORNERS=$$corner \
+			TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/caprx_tile_typ.lib' \
+			RUN_SCRIPT=$(abspath scripts/min_view.tcl) RUN_LOG_NAME_STEM=min_view_$$corner \
+			MIN_VIEW_TABLE=$(TOP_VIEW_RESULTS)/min_view_$$corner.txt \
+			MIN_VIEW_TILE_LIB=$(TOP_TILE_VIEWS)/caprx_tile_$${corner}_min.lib run > /dev/null || exit 1; \
+		$(PYTHON) scripts/min_view.py $(TOP_VIEWS)/caprx_$${pair#*:}.lib $(TOP_VIEW_RESULTS)/min_view_$$corner.txt \
+			$(TOP_VIEWS)/caprx_$${pair#*:}_min.lib || exit 1; \
 	done
 	ls -l $(TOP_VIEWS)
 
@@ -55,7 +62,7 @@ handoff_kit = $(if $(filter ss,$(1)),WC,$(if $(filter tt,$(1)),TC,BC))
 handoff_orfs_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typ,fast))
 
 # $(1) corner, $(2) Liberty under test, $(3) work folder
-liberty_check_tile = $(PYTHON) scripts/liberty_check.py --level tile --corner $(1) --liberty $(2) \
+liberty_check_tile = $(PYTHON) scripts/liberty_check.py --level tile --corner $(1) --liberty $(2) --min-liberty $(2:.lib=_min.lib) \
 	--libs "$(call handoff_kit_libs,$(call handoff_kit,$(1)))" --sdc constraints/caprx_tile/view.sdc \
 	--netlist $(LIBERTY_CHECK_TILE_NETLIST) --spef $(LIBERTY_CHECK_TILE_SPEF) \
 	--work $(3) --threads $(HANDOFF_THREADS)
@@ -74,15 +81,17 @@ $(LIBERTY_CHECK_CORNERS:%=liberty-check-top-%): liberty-check-top-%:
 	@mkdir -p $(LIBERTY_CHECK_OUT)
 	@log=$(LIBERTY_CHECK_OUT)/top_$*.log; \
 	$(PYTHON) scripts/liberty_check.py --level top --corner $* --liberty $(LIBERTY_CHECK_TOP_VIEWS)/caprx_$*.lib \
+		--min-liberty $(LIBERTY_CHECK_TOP_VIEWS)/caprx_$*_min.lib \
 		--libs "$(call handoff_kit_libs,$(call handoff_kit,$*))" --sdc constraints/caprx/view.sdc \
 		--netlist $(LIBERTY_CHECK_TOP_NETLIST) --spef $(LIBERTY_CHECK_TOP_SPEF) \
 		--tile-netlist $(LIBERTY_CHECK_TILE_NETLIST) --tile-spef $(LIBERTY_CHECK_TILE_SPEF) \
 		--work $(LIBERTY_CHECK_OUT)/top_$* --threads $(HANDOFF_THREADS) > $$log 2>&1; \
 	$(call measure_verdict,$$log,model|flat|interface|[a-z_]+ +(setup|hold|output))
 
-# Self-test on the tile: a model of the wrong corner, a model without the
-# arcs of one pin, one without a pin, and a missing file must each fail with
-# their own message. The last three reuse the first case's flat table.
+# Self-test on the tile: a model of the wrong corner, the max model read
+# for min too, a model without the arcs of one pin, one without a pin, and a
+# missing file must each fail with their own message. The others reuse the
+# first case's flat table.
 LIBERTY_SELFTEST := $(LIBERTY_CHECK_OUT)/selftest
 
 # $(1) case, $(2) text of the FAIL line, $(3) Liberty, $(4) more options
@@ -106,12 +115,19 @@ liberty_cut = awk -v pin='pin("$(1)")' -v what=$(2) ' \
 liberty-check-selftest:
 	@rm -rf $(LIBERTY_SELFTEST)
 	@mkdir -p $(LIBERTY_SELFTEST)
-	@fast=$(LIBERTY_CHECK_TILE_VIEWS)/caprx_tile_fast.lib; test -s $$fast || { echo "FAIL: $$fast is missing"; exit 1; }; \
-	$(call liberty_cut,pipe_en,arcs) $$fast > $(LIBERTY_SELFTEST)/no_arc.lib; \
-	$(call liberty_cut,cfg_sel,pin) $$fast > $(LIBERTY_SELFTEST)/no_pin.lib; \
-	! cmp -s $$fast $(LIBERTY_SELFTEST)/no_arc.lib && ! cmp -s $$fast $(LIBERTY_SELFTEST)/no_pin.lib \
-		|| { echo "FAIL: the self-test could not cut the tile's fast view"; exit 1; }
+	@for view in fast fast_min; do \
+		lib=$(LIBERTY_CHECK_TILE_VIEWS)/caprx_tile_$$view.lib; test -s $$lib || { echo "FAIL: $$lib is missing"; exit 1; }; \
+		suffix=$${view#fast}; \
+		$(call liberty_cut,pipe_en,arcs) $$lib > $(LIBERTY_SELFTEST)/no_arc$$suffix.lib; \
+		$(call liberty_cut,cfg_sel,pin) $$lib > $(LIBERTY_SELFTEST)/no_pin$$suffix.lib; \
+		! cmp -s $$lib $(LIBERTY_SELFTEST)/no_arc$$suffix.lib && ! cmp -s $$lib $(LIBERTY_SELFTEST)/no_pin$$suffix.lib \
+			|| { echo "FAIL: the self-test could not cut the tile's $$view view"; exit 1; }; \
+	done
+	@cp $(LIBERTY_CHECK_TILE_VIEWS)/caprx_tile_fast.lib $(LIBERTY_SELFTEST)/max_for_min.lib
+	@cp $(LIBERTY_CHECK_TILE_VIEWS)/caprx_tile_fast.lib $(LIBERTY_SELFTEST)/max_for_min_min.lib
 	$(call liberty_expect_fail,wrong_corner,arc [^ ]+ setup .* off by,$(LIBERTY_CHECK_TILE_VIEWS)/caprx_tile_slow.lib,)
+	$(call liberty_expect_fail,max_for_min,arc [^ ]+ output_min .* off by,$(LIBERTY_SELFTEST)/max_for_min.lib,\
+		--flat-table $(LIBERTY_SELFTEST)/wrong_corner/flat_tile_ff.txt)
 	$(call liberty_expect_fail,no_arc,arc pipe_en setup rise clk is missing from the model,$(LIBERTY_SELFTEST)/no_arc.lib,\
 		--flat-table $(LIBERTY_SELFTEST)/wrong_corner/flat_tile_ff.txt)
 	$(call liberty_expect_fail,no_pin,port cfg_sel is missing from the model,$(LIBERTY_SELFTEST)/no_pin.lib,\
@@ -160,6 +176,9 @@ HANDOFF_FILES = \
 	caprx_tile/caprx_tile_ss.lib:$(TILE_HANDOFF)/caprx_tile_slow.lib \
 	caprx_tile/caprx_tile_tt.lib:$(TILE_HANDOFF)/caprx_tile_typ.lib \
 	caprx_tile/caprx_tile_ff.lib:$(TILE_HANDOFF)/caprx_tile_fast.lib \
+	caprx_tile/caprx_tile_ss_min.lib:$(TILE_HANDOFF)/caprx_tile_slow_min.lib \
+	caprx_tile/caprx_tile_tt_min.lib:$(TILE_HANDOFF)/caprx_tile_typ_min.lib \
+	caprx_tile/caprx_tile_ff_min.lib:$(TILE_HANDOFF)/caprx_tile_fast_min.lib \
 	caprx/caprx.gds:$(TOP_HANDOFF)/caprx.gds \
 	caprx/caprx.lef:$(TOP_HANDOFF)/caprx.lef \
 	caprx/caprx.v:$(TOP_HANDOFF)/caprx.v \
@@ -169,7 +188,10 @@ HANDOFF_FILES = \
 	caprx/caprx_shift.sdc:constraints/caprx/shift.sdc \
 	caprx/caprx_ss.lib:$(TOP_VIEWS)/caprx_ss.lib \
 	caprx/caprx_tt.lib:$(TOP_VIEWS)/caprx_tt.lib \
-	caprx/caprx_ff.lib:$(TOP_VIEWS)/caprx_ff.lib
+	caprx/caprx_ff.lib:$(TOP_VIEWS)/caprx_ff.lib \
+	caprx/caprx_ss_min.lib:$(TOP_VIEWS)/caprx_ss_min.lib \
+	caprx/caprx_tt_min.lib:$(TOP_VIEWS)/caprx_tt_min.lib \
+	caprx/caprx_ff_min.lib:$(TOP_VIEWS)/caprx_ff_min.lib
 HANDOFF_SOURCES = $(foreach file,$(HANDOFF_FILES),$(lastword $(subst :, ,$(file))))
 
 # The sources by content and the commit, so that new content or a new

@@ -84,6 +84,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=sorted(TOP_CELLS), required=True)
     parser.add_argument("--liberty", required=True, help="model under test")
+    parser.add_argument("--min-liberty", help="min model, read for min analysis beside --liberty")
     parser.add_argument("--corner", required=True, help="name of the corner of --libs, for the report")
     parser.add_argument("--libs", required=True, help="kit Liberty files of that corner, space separated")
     parser.add_argument("--sdc", required=True, help="the level's view SDC")
@@ -108,6 +109,8 @@ def main():
     # Inputs
     libs = options.libs.split()
     files = [options.liberty, options.sdc, *libs]
+    if options.min_liberty is not None:
+        files.append(options.min_liberty)
     if not options.flat_table:
         files += [options.netlist, options.spef]
         if options.level == "top":
@@ -130,7 +133,8 @@ def main():
     common = {"LIBCHECK_SDC": options.sdc, "LIBCHECK_LOAD": str(options.load)}
     model_table = work / f"model_{liberty.stem}.txt"
     problem = run_session("model", model_table,
-                          {**common, "LIBCHECK_LIBERTY": str(liberty), "LIBCHECK_CELL": cell},
+                          {**common, "LIBCHECK_LIBERTY": str(liberty), "LIBCHECK_CELL": cell,
+                           "LIBCHECK_MIN": options.min_liberty or ""},
                           MODEL_SECONDS, 1)
     if problem:
         return fail(problem)
@@ -194,7 +198,8 @@ def main():
                               f"off by {difference:+.1f} ps against {allowed:.1f} ps")
 
     # Report
-    print(f"model {liberty.name} against flat {options.level} at {options.corner}, "
+    min_model = f" with {Path(options.min_liberty).name} for min" if options.min_liberty else ""
+    print(f"model {liberty.name}{min_model} against flat {options.level} at {options.corner}, "
           f"tolerance {options.tolerance_ps:g} ps + {options.tolerance_pct:g}%")
     print(f"{'interface':<16} {'kind':<11} {'arcs':>5} {'worst model - flat (ps)':>24}  port")
     for (name, kind), (count, largest, at) in sorted(worst.items()):

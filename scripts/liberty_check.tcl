@@ -20,7 +20,12 @@ set started [clock milliseconds]
 if { $role eq "model" } {
   set liberty $::env(LIBCHECK_LIBERTY)
   set cell_name $::env(LIBCHECK_CELL)
-  must "the model $liberty does not read" { read_liberty $liberty }
+  if { [info exists ::env(LIBCHECK_MIN)] && $::env(LIBCHECK_MIN) ne "" } {
+    must "the model $liberty does not read" { read_liberty -max $liberty }
+    must "the min model $::env(LIBCHECK_MIN) does not read" { read_liberty -min $::env(LIBCHECK_MIN) }
+  } else {
+    must "the model $liberty does not read" { read_liberty $liberty }
+  }
   set cell [sta::find_liberty_cell $cell_name]
   if { $cell eq "NULL" } {
     puts "FAIL: $liberty holds no cell $cell_name"

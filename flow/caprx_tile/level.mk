@@ -74,7 +74,7 @@ $(eval $(call tile_settings,latency,|None|,$(TILE_CORES),$(TILE_FLOW)/clock_late
 $(eval $(call tile_settings,grt,|Global route|,$(TILE_CORES) $(TILE_DONT_USE),flow/common/scan.tcl $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/timing_report.tcl))
 $(eval $(call tile_settings,route,|Detailed route|,$(TILE_ROUTE_CORES),))
 $(eval $(call tile_settings,eco,|Routed repair|,$(TILE_DONT_USE),$(TILE_FLOW)/eco.tcl $(TILE_FLOW)/timing_report.tcl))
-$(eval $(call tile_settings,views,|Views|,,constraints/caprx_tile/view.sdc $(TILE_FLOW)/clock_latency.tcl $(TILE_FLOW)/view_check.py))
+$(eval $(call tile_settings,views,|Views|,,constraints/caprx_tile/view.sdc $(TILE_FLOW)/clock_latency.tcl $(TILE_FLOW)/view_check.py scripts/min_view.tcl scripts/min_view.py))
 $(eval $(call tile_settings,early_views,|None|,,constraints/caprx_tile/view.sdc))
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_WORK)/synth.settings
@@ -184,6 +184,11 @@ $(TILE_VIEWS)/caprx_tile.lef: $(TILE_WORK)/eco_checks.log $(TILE_WORK)/views.set
 	for corner in slow typ fast; do \
 		$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=views CORNERS=$$corner do-generate_abstract || exit 1; \
 		cp $(TILE_VIEW_RESULTS)/caprx_tile_$$corner.lib $(TILE_VIEWS)/ || exit 1; \
+		$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=views CORNERS=$$corner \
+			RUN_SCRIPT=$(abspath scripts/min_view.tcl) RUN_LOG_NAME_STEM=min_view_$$corner \
+			MIN_VIEW_TABLE=$(TILE_VIEW_RESULTS)/min_view_$$corner.txt run > /dev/null || exit 1; \
+		$(PYTHON) scripts/min_view.py $(TILE_VIEWS)/caprx_tile_$$corner.lib $(TILE_VIEW_RESULTS)/min_view_$$corner.txt \
+			$(TILE_VIEWS)/caprx_tile_$${corner}_min.lib || exit 1; \
 	done
 	$(call tile_latency,$(TILE_FINAL)/6_final.odb,$(TILE_FINAL)/6_final.spef,constraints/caprx_tile/view.sdc,$(TILE_VIEWS)/caprx_tile_latency.txt)
 	$(PYTHON_EXE) $(TILE_FLOW)/view_check.py $(TILE_VIEWS)/caprx_tile_slow.lib $(TILE_VIEWS)/caprx_tile_typ.lib $(TILE_VIEWS)/caprx_tile_fast.lib
@@ -215,7 +220,8 @@ $(TILE_HANDOFF)/caprx_tile.gds: $(TILE_VIEWS)/caprx_tile.lef
 	rm -rf $(TILE_HANDOFF)
 	mkdir -p $(TILE_HANDOFF)
 	cp $(TILE_VIEWS)/caprx_tile.lef $(TILE_VIEWS)/caprx_tile_slow.lib $(TILE_VIEWS)/caprx_tile_typ.lib \
-		$(TILE_VIEWS)/caprx_tile_fast.lib $(TILE_VIEWS)/caprx_tile_latency.txt $(TILE_HANDOFF)/
+		$(TILE_VIEWS)/caprx_tile_fast.lib $(TILE_VIEWS)/caprx_tile_slow_min.lib $(TILE_VIEWS)/caprx_tile_typ_min.lib \
+		$(TILE_VIEWS)/caprx_tile_fast_min.lib $(TILE_VIEWS)/caprx_tile_latency.txt $(TILE_HANDOFF)/
 	cp $(TILE_FINAL)/6_final.v $(TILE_HANDOFF)/caprx_tile.v
 	cp $(TILE_FINAL)/6_final.spef $(TILE_HANDOFF)/caprx_tile.spef
 	cp $(TILE_FINAL)/6_final.sdc $(TILE_HANDOFF)/caprx_tile.sdc
