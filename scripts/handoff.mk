@@ -4,9 +4,11 @@ HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= $(THREADS)
 
 # Top views
-# One session per corner, each reading the tile's view of the same corner.
-# The top's config.mk lists no typical Liberty, so the typical list goes on
-# the command line. Files are named by level and process corner.
+# One flat sta session per corner (flat_view.tcl): the top's netlist and
+# SPEF with the tile's under every instance, so that the arcs through a tile
+# see its own clock tree. Each session also writes the earliest
+# clock-to-output of every output, from which min_view.py writes the min
+# view. Files are named by level and corner.
 TOP_VIEW_RESULTS := $(TOP_WORK)/results/asap7/caprx/views
 TOP_VIEWS := $(TOP_WORK)/views
 TOP_VIEW_LIBS := $(foreach corner,ss tt ff,$(TOP_VIEWS)/caprx_$(corner).lib $(TOP_VIEWS)/caprx_$(corner)_min.lib)
@@ -14,30 +16,28 @@ TOP_VIEW_LIBS := $(foreach corner,ss tt ff,$(TOP_VIEWS)/caprx_$(corner).lib $(TO
 .PHONY: top-views
 top-views: $(TOP_VIEW_LIBS)
 
-$(eval $(call top_settings,views,|None|,$(TOP_TILE_VIEWS),constraints/caprx/view.sdc scripts/min_view.tcl scripts/min_view.py))
+$(eval $(call top_settings,views,|None|,$(HANDOFF_THREADS),constraints/caprx/view.sdc \
+	$(addprefix scripts/,flat_view.tcl measure_flat_load.tcl output_arrivals.tcl min_view.py)))
 
-$(TOP_VIEW_LIBS) &: $(TOP_FINAL)/6_final.odb $(TOP_WORK)/tile_views.sum $(TOP_WORK)/views.settings
+# $(1) corner
+define top_flat_view
+	MEASURE_LIBS="$(call handoff_kit_libs,$(call handoff_kit,$(1)))" MEASURE_CORNER=$(1) \
+	MEASURE_SDC=constraints/caprx/view.sdc TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+	TILE_NETLIST=$(TILE_FINAL)/6_final.v TILE_SPEF=$(TILE_FINAL)/6_final.spef \
+	FLAT_VIEW_LIB=$(TOP_VIEWS)/caprx_$(1).lib MIN_VIEW_TABLE=$(TOP_VIEW_RESULTS)/min_view_$(1).txt \
+	sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/flat_view.tcl > $(TOP_VIEW_RESULTS)/flat_view_$(1).log 2>&1 \
+		|| { tail -n 20 $(TOP_VIEW_RESULTS)/flat_view_$(1).log; exit 1; }
+	! grep -E "^(FAIL|Error)" $(TOP_VIEW_RESULTS)/flat_view_$(1).log
+	grep -E "^(loaded|flat view|output arrivals)" $(TOP_VIEW_RESULTS)/flat_view_$(1).log
+	$(PYTHON) scripts/min_view.py $(TOP_VIEWS)/caprx_$(1).lib $(TOP_VIEW_RESULTS)/min_view_$(1).txt $(TOP_VIEWS)/caprx_$(1)_min.lib
+
+endef
+
+$(TOP_VIEW_LIBS) &: $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TILE_FINAL)/6_final.v $(TILE_FINAL)/6_final.spef \
+		$(TOP_WORK)/views.settings
 	rm -rf $(TOP_VIEW_RESULTS) $(TOP_VIEWS)
 	mkdir -p $(TOP_VIEW_RESULTS) $(TOP_VIEWS)
-	cp $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef $(TOP_VIEW_RESULTS)/
-	cp constraints/caprx/view.sdc $(TOP_VIEW_RESULTS)/6_final.sdc
-	for pair in slow:ss typ:tt fast:ff; do \
-		corner=$${pair%:*}; log=$(TOP_VIEW_RESULTS)/abstract_$$corner.log; \
-		$(TOP_ORFS) FLOW_VARIANT=views CORNERS=$$corner \
-			TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/caprx_tile_typ.lib' \
-			do-generate_abstract > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
-		tiles=$$(grep -o "caprx_tile_[a-z]*\.lib" $$log | sort -u); \
-		if [ "$$tiles" != "caprx_tile_$$corner.lib" ]; then \
-			echo "FAIL: the $$corner session read the tile views '$$tiles'" >&2; exit 1; fi; \
-		cp $(TOP_VIEW_RESULTS)/caprx_$$corner.lib $(TOP_VIEWS)/caprx_$${pair#*:}.lib || exit 1; \
-		$(TOP_ORFS) FLOW_VARIANT=views CORNERS=$$corner \
-			TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/caprx_tile_typ.lib' \
-			RUN_SCRIPT=$(abspath scripts/min_view.tcl) RUN_LOG_NAME_STEM=min_view_$$corner \
-			MIN_VIEW_TABLE=$(TOP_VIEW_RESULTS)/min_view_$$corner.txt \
-			MIN_VIEW_TILE_LIB=$(TOP_TILE_VIEWS)/caprx_tile_$${corner}_min.lib run > /dev/null || exit 1; \
-		$(PYTHON) scripts/min_view.py $(TOP_VIEWS)/caprx_$${pair#*:}.lib $(TOP_VIEW_RESULTS)/min_view_$$corner.txt \
-			$(TOP_VIEWS)/caprx_$${pair#*:}_min.lib || exit 1; \
-	done
+	$(foreach corner,ss tt ff,$(call top_flat_view,$(corner)))
 	ls -l $(TOP_VIEWS)
 
 # Model check
