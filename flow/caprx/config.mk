@@ -102,6 +102,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The routed top's hold endpoints under this margin (ps) in either mode at SS
 # or FF get buffers in front of them (eco.tcl).
 export TOP_ECO_HOLD_MARGIN = 10
+# Outputs driven from farther inside than this (um) get a buffer at the pin.
+export TOP_ECO_PORT_DISTANCE = 10
 
 # Finishing
 # M8 and M9 carry only the grid, and the platform gives them no resistance.

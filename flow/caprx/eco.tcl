@@ -59,6 +59,45 @@ dict for {name slack} $worst {
 }
 utl::info FLW 912 "eco: $inserted hold buffers inserted"
 
+# Output drivers at the pins
+# A timing view lumps each port's net into a capacitance, so the resistance
+# of a long port net in front of the chip's load is missing from it: ports
+# driven from about 100 um inside read up to 42 ps early in the views
+# (signoff-clean-1). Each output whose driver stands farther from its pin
+# than TOP_ECO_PORT_DISTANCE gets a buffer placed at the pin.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  if {[$bterm getIoType] != "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver == ""} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set cell [[$driver getInst] getBBox]
+  set distance [ord::dbu_to_microns [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $pin_x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $pin_y)}]]
+  if {$distance <= $::env(TOP_ECO_PORT_DISTANCE)} {
+    continue
+  }
+  set x [ord::dbu_to_microns [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]]
+  set y [ord::dbu_to_microns [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
+    -buffer_name eco_port$port_buffers -net_name eco_port_net$port_buffers
+  puts [format "eco: %s driven %.1f um from its pin, buffer at (%.2f, %.2f)" [$bterm getName] $distance $x $y]
+  incr port_buffers
+}
+utl::info FLW 914 "eco: $port_buffers output buffers at the pins"
+
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "LOCKED"} {
