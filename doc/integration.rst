@@ -100,7 +100,7 @@ Supply
 
 The block's supply pins are its M9 straps, 1.6 um wide and running the
 height of the core. VDD has 42 straps centred at x = 13.392 + 10 k um and
-VSS 43 straps at x = 8.392 + 10 k um (``top-route-3`` and ``signoff-clean-1``). Below them the top
+VSS 43 straps at x = 8.392 + 10 k um (``top-route-3`` and ``signoff-clean-2``). Below them the top
 has horizontal 1.6 um M8 straps on a 4.32 um pitch, two of each rail over
 every band channel, and stacked vias down to the tiles' M5 straps.
 
@@ -142,13 +142,13 @@ Against the nominal 0.7 V the block uses:
      - sum
      - budget
    * - VDD
-     - 0.22% (1.55 mV, ``signoff-clean-1``)
-     - 1.68% (11.80 mV, ``signoff-clean-1``)
+     - 0.22% (1.55 mV, ``signoff-clean-2``)
+     - 1.68% (11.80 mV, ``signoff-clean-2``)
      - 1.90% (13.35 mV)
      - 3%
    * - VSS
-     - 0.29% (2.02 mV, ``signoff-clean-1``)
-     - 1.75% (12.20 mV, ``signoff-clean-1``)
+     - 0.29% (2.02 mV, ``signoff-clean-2``)
+     - 1.75% (12.20 mV, ``signoff-clean-2``)
      - 2.04% (14.22 mV)
      - 3%
 
@@ -179,17 +179,17 @@ included, with the sign-off extraction of each corner.
      - 19,764
      - 482.4 (448.6 to 519.1)
      - 298.9 (275.9 to 318.1)
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
    * - ``ring_clk``
      - 99
      - 127.3 (122.2 to 133.3)
      - 75.2 (71.9 to 78.3)
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
 
 The port budgets count from the mean clock arrival at the top's own
 registers, which sign-off put at 468.2 ps (SS), 362.3 ps (TT) and 300.4 ps
 (FF) for ``clk``, and at 127.3, 94.2 and 75.2 ps for ``ring_clk``
-(``signoff-clean-1``). The port registers lie within 25 ps of that mean
+(``signoff-clean-2``). The port registers lie within 25 ps of that mean
 (19.5 ps at SS, 24.5 ps at FF).
 
 The skew budget through the hierarchy is 100 ps, made of 40 ps inside a
@@ -208,27 +208,27 @@ registers.
      - 40
      - 32.4
      - 21.6
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
    * - between the tiles' mean arrivals
      - 30
      - 16.3
      - 12.7
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
    * - top registers, farthest from the tiles' mean
      - 30
      - 36.2 (over its share)
      - 22.7
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
    * - through the hierarchy
      - 100
      - 70.4
      - 42.2
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
 
 The top's earliest register, ``g_lane[1].u_lane_input.smp_data[36]``, lies
 36.2 ps before the tiles' mean at SS, over the 30 ps share, while the total
 stays inside its 100 ps. ``ring_clk`` has 11.1 ps of skew at SS and 6.4 ps
-at FF (``signoff-clean-1``).
+at FF (``signoff-clean-2``).
 
 Port budgets
 ------------
@@ -300,7 +300,7 @@ capturing register gets the 600 ps left of the cycle after the block's
 Note that the block's own hold repair assumed the minimum delay of 0. After
 the top's hold ECO, the top meets hold by +10.1 ps at SS and +8.6 ps at FF,
 and the flat analysis of both levels by +22.7 ps at SS and +6.2 ps at FF in
-func and +9.9 ps at FF in shift (``signoff-clean-1``).
+func and +9.9 ps at FF in shift (``signoff-clean-2``).
 
 Resets
 ------
@@ -430,30 +430,30 @@ sign-off run.
      - 4.156
      - 0.034
      - 7.938
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
    * - one tile
      - 8.301
      - 5.853
      - 0.074
      - 14.228
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
    * - twelve tiles
      - 
      - 
      - 
      - 170.740
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
    * - block
      - 
      - 
      - 
      - 178.678
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
 
 That is 14.9 pJ per symbol, or 3.7 pJ per bit at 48 Gb/s. By cell group, the
 top's own cells take 2.551 mW in the clock network, 1.546 mW in registers
-and 3.840 mW in logic (``signoff-clean-1``), and a tile 2.277, 2.082 and
-9.870 mW (``tile-signoff-2``, repeated in ``signoff-clean-1``). In
+and 3.840 mW in logic (``signoff-clean-2``), and a tile 2.277, 2.082 and
+9.870 mW (``tile-signoff-2``, repeated in ``signoff-clean-2``). In
 ``top-route-1``, with the stock tree, the block took 179.4 mW and the top's
 own cells 8.942 mW.
 
@@ -479,7 +479,7 @@ the block.
      - 0
      - 0
      - 0.0%
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
    * - one tile
      - 30,345
      - 0
@@ -497,7 +497,7 @@ the block.
      - 0
      - 35,640
      - 8.5%
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
 
 SLVT cells give more than half of the tile's leakage, 37.0 of 70.1 uW
 (``tile-route-1``) and 41.0 of 73.8 uW after the ECO (``tile-eco-1``).
@@ -519,16 +519,46 @@ Block level (``caprx/``):
   manifest), and likewise for the tile
 - ``caprx_func.sdc`` and ``caprx_shift.sdc``, the constraints of both modes
 - ``caprx_ss.lib``, ``caprx_tt.lib`` and ``caprx_ff.lib``, the block's timing and power views
+- ``caprx_ss_min.lib``, ``caprx_tt_min.lib`` and ``caprx_ff_min.lib``, their
+  min twins for hold analysis
 
 Tile level (``caprx_tile/``):
 
 - ``caprx_tile.gds``, ``caprx_tile.lef`` and ``caprx_tile.v``
 - ``caprx_tile_ss.spef`` and ``caprx_tile_ff.spef``
 - ``caprx_tile_func.sdc`` and ``caprx_tile_shift.sdc``
-- ``caprx_tile_ss.lib``, ``caprx_tile_tt.lib`` and ``caprx_tile_ff.lib``
+- ``caprx_tile_ss.lib``, ``caprx_tile_tt.lib`` and ``caprx_tile_ff.lib``,
+  and their min twins ``caprx_tile_ss_min.lib``, ``caprx_tile_tt_min.lib``
+  and ``caprx_tile_ff_min.lib``
 
 The chip needs the block level for placement, timing and power, and the tile
 level only for flat analysis across both levels.
+
+A Liberty timing arc has one delay, and ``write_timing_model`` fills a
+clock-to-output arc with the latest arrival at the port. The earliest
+arrival at the same port is up to 24.5 ps sooner at SS (``signoff-clean-2``),
+where a bus bit is reached over paths of different length. The min views
+are the same views with each clock-to-output table moved down to the
+earliest arrival, so the chip reads both at each corner, for example in
+OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -corner ff -max caprx_ff.lib
+   read_liberty -corner ff -min caprx_ff_min.lib
+
+Setup and hold arcs at the inputs are the same in both files.
+
+The block's views are written from flat timing of both levels, the top's
+netlist and SPEF with every tile's own netlist and SPEF, one corner a
+session. An arc that passes through a tile, such as ``scan_in`` into the
+tile's first scan register, then sees the tile's clock tree under the
+slew that the top's distribution gives it. Views written on the tile's
+own view put that hold up to 12.8 ps early at SS (``liberty-views-1``).
+The tile's views are written from the tile alone on an ideal clock edge,
+since each of the twelve clk pins sees a different slew (58 to 81 ps at
+SS); the chip needs them only for flat analysis, where the tile's netlist
+serves better.
 
 Open items
 ----------
@@ -544,22 +574,25 @@ items that affect integration, each with its figure.
      - figure
      - run
    * - timing views
-     - ``liberty-check`` fails. The views carry only the latest
-       clock-to-output of each output, so the earliest is later in the views
-       than in flat timing: at SS by up to 17.1 ps on ``dac_out_data``,
-       14.3 ps on ``dec_data``, 7.9 ps on ``ring_out_data`` and 24.5 ps on
-       ``scan_out``; at FF the tile's by up to 7.7 ps. The latest
-       clock-to-output of ``dac_out_data[91]`` is 15.3 ps and of
-       ``scan_out[0]`` 41.7 ps earlier in the view than in flat timing, and
-       ``scan_in[7]`` has hold 12.8 ps better in the view. Every input arc of
-       the other ports agrees within 1 ps
-     - ``signoff-clean-1``
+     - ``liberty-check`` fails on the views of commit a1f0c14. They carry
+       only the latest clock-to-output of each output, so the earliest is
+       later in the views than in flat timing: at SS by up to 17.1 ps on
+       ``dac_out_data``, 14.3 ps on ``dec_data``, 7.9 ps on
+       ``ring_out_data`` and 24.5 ps on ``scan_out``; at FF the tile's by up
+       to 7.7 ps. The latest clock-to-output of ``dac_out_data[91]`` is
+       15.3 ps and of ``scan_out[0]`` 41.7 ps earlier in the view than in
+       flat timing, and ``scan_in[7]`` has hold 12.8 ps better in the view.
+       Every input arc of the other ports agrees within 1 ps. The min
+       views, the top's views from flat timing and the buffers at the
+       output pins remove these misses (within 1.2 ps at every corner,
+       ``liberty-views-1``), and come with the next clean run
+     - ``signoff-clean-2``
    * - skew share
      - the top's earliest register lies 36.2 ps before the tiles' mean at
        SS against a 30 ps share; the 100 ps total holds (70.4 ps)
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
 
-Until the views are mended, the chip should time the block with the flat
+Until the views of a clean run with these fixes are handed off, the chip should time the block with the flat
 netlists and SPEF of both levels, or keep 25 ps of extra hold margin on the
 block's outputs and ``scan_in``, and 20 ps of extra setup margin on
 ``dac_out_data`` (42 ps on ``scan_out``); at FF the view gives

@@ -201,6 +201,42 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - stock classes only
      - record renewed at d8f8608
+   * - ``signoff-clean-2``
+     - a1f0c14
+     - ``make signoff`` in one piece from a clean worktree: SIGNOFF PASS at both levels; every own script passes but ``liberty-check``
+     - +13.6
+     - 0
+     - +10.1 (SS), +8.6 (FF)
+     - 0
+     - stock classes only
+     - same databases and figures as ``signoff-clean-1``; 4 h 48 min
+   * - ``release-runs-2``
+     - a1f0c14, on the build of ``signoff-clean-2``
+     - ``signoff run --release`` of both levels: SIGNOFF PASS at both, lock compared
+     - +13.6
+     - 0
+     - +10.1 (SS), +8.6 (FF)
+     - 0
+     - stock classes only
+     - tile about 13 min, top 2,654 s
+   * - ``liberty-views-1``
+     - b2bdfec to 378c9bf, on the databases of ``signoff-clean-2``
+     - min views, the tile's view at the top's clock slew (not kept), the top's views from flat timing, output buffers at the pins: ``liberty-check`` passes on both levels with the three kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top views within 1.2 ps of flat timing at SS, TT and FF
+   * - ``top-eco-3``
+     - 378c9bf, on the routed top of ``signoff-clean-2``
+     - the ECO stage with 20 output buffers at the pins, finish, GDS, ``signoff run`` in a separate folder: every group passes but ``levels`` and ``record``, which lack the tile's run there
+     - +10.2
+     - 0
+     - +10.5 (SS), +9.5 (FF)
+     - 0
+     - stock classes only
+     - 148 hold and 20 port buffers
 
 Records
 -------
@@ -220,3 +256,6 @@ Records
 - ``top_eco_2.rst``: the second hold ECO, its DRT-1231 stop and the full detailed route that replaces its retries.
 - ``signoff_clean_1.rst``: the one-piece ``make signoff`` from a clean worktree, with its stage times, the top's hold ECO and the own scripts.
 - ``release_runs_1.rst``: the release runs of both levels.
+- ``signoff_clean_2.rst``: the second one-piece ``make signoff``, in which both levels pass.
+- ``release_runs_2.rst``: the release runs of both levels at its commit.
+- ``liberty_views_1.rst``: the fixes of the hand-off views' misses against flat timing, and the ECO variant with output buffers at the pins.

@@ -42,8 +42,11 @@ $(TOP_VIEW_LIBS) &: $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TILE_FINA
 
 # Model check
 # Each Liberty view is timed in sta beside its own level's netlist and SPEF
-# at the same corner, with the level's view SDC. Like the measurements, the
-# targets take what is built and fail on what is missing.
+# at the same corner, with the level's view SDC, and its min view read for
+# min analysis. Like the measurements, the targets take what is built and
+# fail on what is missing. The top's views come from the same kind of flat
+# session as its flat figures, so at the top the check catches what the
+# Liberty format loses rather than a second extraction.
 LIBERTY_CHECK_OUT ?= $(HANDOFF_OUT)/liberty_check
 LIBERTY_CHECK_TILE_VIEWS ?= $(TILE_VIEWS)
 LIBERTY_CHECK_TOP_VIEWS ?= $(TOP_VIEWS)
