@@ -237,6 +237,15 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - stock classes only
      - 148 hold and 20 port buffers
+   * - ``ci-lanes-3``
+     - 807e029
+     - CI from a clean worktree, three lanes, empty HOME and build folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 752 s, passed
 
 Records
 -------

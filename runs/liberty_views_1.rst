@@ -149,3 +149,25 @@ the tile's GDS, and the block's power then counted only the top's own
 cells (7.95 mW against 178.63 recorded), which failed ``record``. Every
 other group passed, ``drc`` among them (stock classes only). The layout of
 C is not the release's: it becomes the top's at the next clean run.
+
+Through make at 807e029
+-----------------------
+
+After landing, ``make tile-views top-views liberty-check`` ran in the clean
+run's worktree, moved to commit 807e029, on the databases of
+``signoff-clean-2`` (the top without the output buffers, whose ECO stage
+had not rerun). The tile's views were written again with their min views,
+the slow one with the same md5 as in the manifest of a1f0c14. The top's
+views were written from flat timing.
+
+.. code-block:: text
+
+   PASS: caprx_tile_slow.lib agrees with flat timing at ss: 500 arcs on 128 ports
+   PASS: caprx_tile_typ.lib agrees with flat timing at tt: 500 arcs on 128 ports
+   PASS: caprx_tile_fast.lib agrees with flat timing at ff: 500 arcs on 128 ports
+   FAIL: caprx_ss.lib disagrees with flat timing at ss in 60 items (arcs off: output_max 30, output_min 30)
+   FAIL: caprx_tt.lib disagrees with flat timing at tt in 64 items (arcs off: output_max 32, output_min 32)
+   FAIL: caprx_ff.lib disagrees with flat timing at ff in 68 items (arcs off: output_max 34, output_min 34)
+
+The top's misses are the outputs driven from inside the edge, as in D.
+The output buffers of C remove them once the ECO stage runs.

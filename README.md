@@ -59,7 +59,7 @@ at commit 42b55de (see the specification, section RTL freeze).
 | mutants | 85% and 70% caught | pass at both levels with no survivor; mutant 20 (a bridge reset) is caught at 29 of 73 release offsets, the other 44 show no effect at any port | `ci-function`, `signoff-clean-2` |
 | DAC bus | exactly 2 cycles | 2 (port rule in every top run) | `ci-function`, caprx_tb dac |
 | ring response | at most 12 ring_clk cycles | 7 worst case by analysis, 6 in simulation | caprx_tb ring |
-| CI | about 20 minutes | 896 s from a clean worktree of 1f2f170, empty HOME and build folder, beside the clean sign-off run | `ci-lanes-2` |
+| CI | about 20 minutes | 752 s from a clean worktree of 807e029, empty HOME and build folder | `ci-lanes-3` |
 
 Sizes. The plan estimated about 26,000 cells for a tile and 14,000 for the
 top's own logic, about 326,000 for the block. The corrected plan in the
@@ -143,8 +143,7 @@ placement with its floorplan and scan check and `signoff run --early` on the
 placed tile and on the top's netlist, synthesized on views of the placed
 tile (4 threads). `.ci/run` installs what this needs and calls it. From an
 empty build folder and an empty HOME, in a clean worktree of commit
-1f2f170, it passed in 896 s (run `ci-lanes-2`, beside the first half hour
-of the clean sign-off run).
+807e029, it passed in 752 s (run `ci-lanes-3`).
 
 `make signoff` rebuilds both levels from a clean checkout: the tile to GDS
 with its setup ECO and its views, then the tile's `signoff run` beside the
