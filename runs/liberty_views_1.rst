@@ -171,3 +171,24 @@ views were written from flat timing.
 
 The top's misses are the outputs driven from inside the edge, as in D.
 The output buffers of C remove them once the ECO stage runs.
+
+Through make at 16d6895, with the new ECO stage
+-----------------------------------------------
+
+Then ``make top-handoff top-views liberty-check`` ran in the same worktree
+at commit 16d6895. Only the top's stages from the ECO on ran again: the
+hold endpoints (the same 120), the ECO stage with its 148 hold and 20 port
+buffers (``eco detailed route: 0 violations``), finish, GDS merge with its
+check, hand-off, the views from flat timing and the check.
+
+.. code-block:: text
+
+   PASS: caprx_tile_slow.lib agrees with flat timing at ss: 500 arcs on 128 ports
+   PASS: caprx_tile_typ.lib agrees with flat timing at tt: 500 arcs on 128 ports
+   PASS: caprx_tile_fast.lib agrees with flat timing at ff: 500 arcs on 128 ports
+   PASS: caprx_ss.lib agrees with flat timing at ss: 3272 arcs on 817 ports
+   PASS: caprx_tt.lib agrees with flat timing at tt: 3272 arcs on 817 ports
+   PASS: caprx_ff.lib agrees with flat timing at ff: 3272 arcs on 817 ports
+
+The flow's final report gives func setup +10.2 ps at SS, as in C. This is
+not a clean run, and ``signoff run`` was not repeated on this build.

@@ -183,8 +183,9 @@ Every miss of the sign-off runs and of the own scripts stands in
   net. The top's `scan_in` hold is up to 12.8 ps early, since its views were
   written on the tile's view. The fixes landed after a1f0c14 (min views,
   the top's views from flat timing, buffers at the output pins) pass the
-  check on the databases of that run (`liberty-views-1`), and await a
-  clean run. Until then the chip should use the margins in the
+  check on the databases of that run, and `make liberty-check` passes at
+  both levels and every corner once the top's ECO stage has run again
+  (`liberty-views-1`). They await a clean run. Until then the chip should use the margins in the
   integration notes.
 - No `make signoff` has passed in one piece. In the run at a1f0c14 both
   levels gave SIGNOFF PASS and only `liberty-check` failed.
