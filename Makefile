@@ -1,6 +1,4 @@
 # Almandine-CAPRX build
-#
-# Each part of the project keeps its rules in a fragment of its own.
 
 SHELL := /bin/bash
 PYTHON ?= python3
@@ -19,11 +17,10 @@ include scripts/simulation.mk
 include scripts/measure.mk
 include scripts/handoff.mk
 
-# Continuous integration: function checks of both levels, the tile placed,
-# its floorplan and scan targets, and the early constraint checks. Three
-# lanes run side by side with their thread counts fixed: the top's function
-# checks (its mutants are most of CI), the tile's function checks with the
-# model, and the tile's flow with the early checks.
+# CI runs the function checks of both levels, the tile's placement with its
+# floorplan and scan targets, and the early constraint checks. The three lanes
+# have fixed thread counts, and the top's lane gets the most because its
+# mutants are most of CI.
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -58,11 +55,8 @@ ci-early: tile-place
 	$(SIGNOFF) run signoff/caprx_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(THREADS) --out $(CI_OUT)/caprx_tile-early
 	$(SIGNOFF) run signoff/caprx.toml --early $(CI_TOP_WORK)/results/asap7/caprx/base/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/caprx-early
 
-# Full rebuild and sign-off: the tile to GDS with its setup ECO and its
-# views, then the tile's sign-off beside the top's build and sign-off, the
-# top's views and the hand-off manifest, then the project's own scripts. Once both levels are built, every check runs
-# even when one before it failed, and the summary lists each. The times of
-# the stages go to signoff_times.txt.
+# Full rebuild and sign-off. Once both levels are built, every check runs even
+# if an earlier one failed, and the summary lists each result.
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 SIGNOFF_TILE_THREADS := 4
@@ -103,8 +97,8 @@ signoff-lane-top:
 		echo "caprx: exit $$? $$(tail -n 1 $(BUILD)/signoff_caprx.log)" >> $(SIGNOFF_SUMMARY)
 	@$(call signoff_stamp,caprx sign-off done)
 
-# Cells, flops and area per RTL unit of both levels, and the placed counts,
-# for the specification's cell count tables
+# Cells, flops and area per RTL unit of both levels, and the placed counts
+# (Almandine-CAPRX specification, Cell counts)
 .PHONY: sizes
 sizes:
 	$(PYTHON_EXE) scripts/unit_sizes.py --out $(BUILD)/sizes --views $(TILE_VIEWS) \

@@ -1,10 +1,11 @@
 """Bit-exact, cycle-exact model of the CAP receive equalizer (caprx_tile and caprx).
 
 The tile model keeps every register that can show at the tile's ports and
-moves it at the edges the pipeline table gives. The top model adds the lane
-input and pipe_en registers, the reference generator, the output register and
-the MSE monitors around twelve tiles. The register ring is not modelled, so
-configuration writes are applied directly to the registers they address.
+moves it at the edges given in the Almandine-CAPRX specification (Pipeline).
+The top model adds the lane input and pipe_en registers, the reference
+generator, the output register and the MSE monitors around twelve tiles. The
+register ring is not modelled, so configuration writes are applied directly to
+the registers they address.
 """
 
 import re
@@ -46,7 +47,6 @@ PARAMS = 0x32
 PRBS_CONTROL = 0x00
 PRBS_STATE = 0x01
 MSE_WINDOW = 0x02
-MSE_BASE = 0x10
 
 CONTROL_RESET = 0x41
 UNIT_TAP = 4096

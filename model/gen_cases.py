@@ -14,27 +14,23 @@ MASK16 = 0xFFFF
 
 # Far end and line
 #
-# Each band is a Hilbert pair at 8 samples per symbol. The tile's matched
-# filters are Hann-windowed cosine and sine taps, scaled so that the window
-# flattens at the 6-bit limit. The far end's shaping filters are designed as
-# the dual of that filter bank: at the symbol points of every band's filter
-# output they give the band's own symbol, rotated by -45 degrees, and nothing
-# of the other bands or of the neighbouring symbols. The equalizer then only
-# has the line to correct, and the rotation lets both parts of the centre tap
-# carry gain.
+# The far end's shaping filters are the dual of the tile's matched filters
+# (Hann-windowed cosine and sine taps at 8 samples per symbol, flat at the
+# 6-bit limit), so at every band's symbol points they give only that band's
+# own symbol, rotated by -45 degrees. The equalizer then only has the line to
+# correct, and the rotation lets both parts of the centre tap carry gain.
 
 CARRIERS = (0.10, 0.25, 0.40)
 TRANSMIT_TAPS = 40
 ROTATION = np.exp(-1j * np.pi / 4)
 
 # Every lane carries its three bands at BAND_LEVEL, the symbol unit in the
-# filter sum. That is 17.5 at the filter output, so the equalizer needs a
-# centre tap near 1.3 + 1.3j to reach the slicer's unit of 32, and the three
-# bands together give a converter rms near 7.8. We keep the converter that
-# low on purpose. The sum of three bands has nearly Gaussian peaks, and every
-# clipped peak can cost a symbol: at 13 LSB rms about 2% of the samples clip
-# and the symbol error rate is near 1% whatever the equalizer does, and even
-# at 8.4 LSB rms a few symbols in 10^5 are lost.
+# filter sum, which gives 17.5 at the filter output, a centre tap near
+# 1.3 + 1.3j for the slicer's unit of 32 and a converter rms near 7.8. We keep
+# the converter that low because three bands sum to nearly Gaussian peaks and
+# every clipped peak can cost a symbol (at 13 LSB rms about 2% of the samples
+# clip and the symbol error rate is near 1%, and even at 8.4 LSB rms a few
+# symbols in 10^5 are lost).
 BAND_LEVEL = 280.0
 LEVELS = (BAND_LEVEL,) * model.BANDS
 
@@ -157,7 +153,7 @@ def lane_delays(band, delay):
     return [delay + 5 * ((b - band) % model.BANDS) for b in range(model.BANDS)]
 
 
-# Register helpers
+# Register writes and reads
 
 def mf_writes(band):
     taps_i, taps_q = RECEIVE[band]
@@ -374,7 +370,6 @@ def tile_workload():
     bench.configure(mf_writes(band) + tap_writes(taps_i, taps_q)
                     + [(model.REF_DELAY, delay - 1), (model.CONTROL, control(decision=1, step=4))])
     bench.run(2)
-    start = bench.now
     bench.run(2200)
     bench.run(cycles - bench.now, pipe_en=0)
     rows = clean_rows(bench)

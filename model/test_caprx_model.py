@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Self-test of the bit-exact model against the worked examples of the specification."""
+"""Self-test of the bit-exact model against the worked examples of the Almandine-CAPRX specification."""
 
 import sys
 
@@ -109,7 +109,7 @@ check("gaps two vectors apart", unwhole_vectors([1] * 20 + [0, 1, 1, 0] + [1] * 
 check("gaps one vector apart", unwhole_vectors([1] * 20 + [0, 1, 0] + [1] * 20)[0], [0, 1, 20, 21, 22])
 check("every other cycle", unwhole_vectors([1, 0] * 12)[0], list(range(14)))
 
-# The example of the specification: vectors 100 and 151 on either side of a gap
+# Example from the Almandine-CAPRX specification (Gaps), with vectors 100 and 151 on either side of a gap
 pattern = [1] * 101 + [0] * 50 + [1] * 20
 check("vectors 100 and 151", unwhole_vectors(pattern)[0], [0, 1, 101, 102])
 

@@ -1,7 +1,4 @@
 # Placed band tile against its floorplan and scan targets
-#
-# openroad -exit scripts/check_floorplan.tcl, with TILE_DB (placed database),
-# TILE_CONFIG (the flow's config.mk) and TILE_SYNTH_STAT (Yosys statistics).
 
 set failures 0
 

@@ -1,10 +1,9 @@
 # The block's Liberty view at one corner, from flat timing of both levels
 #
-# write_timing_model on the top's netlist and SPEF with every tile's own
-# netlist and SPEF under it, so that the arcs that pass through a tile see
-# its real clock tree under the top's clock slew. A view built on the tile's
-# Liberty view put scan_in hold up to 12.8 ps early at SS (liberty-views-1).
-# The earliest clock-to-output of each output goes to a table for the min view.
+# The model is written with every tile's own netlist and SPEF under the top's,
+# because a view built on the tile's Liberty view put scan_in hold up to 12.8 ps
+# early at SS (liberty-views-1). The earliest clock-to-output of each output then
+# goes to a table for the min view.
 
 set ::env(MEASURE_MODE) view
 source [file join [file dirname [info script]] measure_flat_load.tcl]

@@ -4,11 +4,10 @@ HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= $(THREADS)
 
 # Top views
-# One flat sta session per corner (flat_view.tcl): the top's netlist and
-# SPEF with the tile's under every instance, so that the arcs through a tile
-# see its own clock tree. Each session also writes the earliest
-# clock-to-output of every output, from which min_view.py writes the min
-# view. Files are named by level and corner.
+# Each corner gets one flat sta session (flat_view.tcl) with the tile's netlist
+# and SPEF under every instance, so that arcs through a tile see its own clock
+# tree. The session also writes the earliest clock-to-output of every output,
+# from which min_view.py writes the min view.
 TOP_VIEW_RESULTS := $(TOP_WORK)/results/asap7/caprx/views
 TOP_VIEWS := $(TOP_WORK)/views
 TOP_VIEW_LIBS := $(foreach corner,ss tt ff,$(TOP_VIEWS)/caprx_$(corner).lib $(TOP_VIEWS)/caprx_$(corner)_min.lib)
@@ -41,12 +40,11 @@ $(TOP_VIEW_LIBS) &: $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TILE_FINA
 	ls -l $(TOP_VIEWS)
 
 # Model check
-# Each Liberty view is timed in sta beside its own level's netlist and SPEF
-# at the same corner, with the level's view SDC, and its min view read for
-# min analysis. Like the measurements, the targets take what is built and
-# fail on what is missing. The top's views come from the same kind of flat
-# session as its flat figures, so at the top the check catches what the
-# Liberty format loses rather than a second extraction.
+# Each Liberty view is timed in sta beside its own level's netlist and SPEF at
+# the same corner, with the level's view SDC and its min view for min analysis,
+# and the targets fail on whatever is not built yet. At the top the views come
+# from the same kind of flat session as the flat figures, so the check catches
+# what the Liberty format loses rather than a second extraction.
 LIBERTY_CHECK_OUT ?= $(HANDOFF_OUT)/liberty_check
 LIBERTY_CHECK_TILE_VIEWS ?= $(TILE_VIEWS)
 LIBERTY_CHECK_TOP_VIEWS ?= $(TOP_VIEWS)

@@ -22,7 +22,7 @@ MEASURE_TOP_SIGNOFF ?= $(BUILD)/signoff/caprx
 MEASURE_TILE_PARASITICS ?= $(MEASURE_TILE_SIGNOFF)/parasitics
 MEASURE_TOP_PARASITICS ?= $(MEASURE_TOP_SIGNOFF)/parasitics
 
-# The specification's limits
+# Limits from the Almandine-CAPRX specification
 MEASURE_SKEW_PS := 100
 MEASURE_SLVT_PCT := 28
 MEASURE_CHANNEL_UM := 12

@@ -115,9 +115,9 @@ foreach clock_name {clk ring_clk} {
       lappend tile_spreads [spread $values]
       puts [format "  %s: %d registers, mean %.1f ps, spread %.1f ps" $tile [llength $values] [ps [mean $values]] [ps [spread $values]]]
     }
-    # The specification splits the skew into 40 ps inside a tile, 30 ps
-    # between tiles and 30 ps between top and tile registers. Only the total
-    # is judged, the parts show where it goes.
+    # The Almandine-CAPRX specification (Clocking) splits the skew into 40 ps
+    # inside a tile, 30 ps between tiles and 30 ps between top and tile
+    # registers. Only the total is judged, and the parts show where it goes.
     puts [format "  inside a tile, worst: %.1f ps (part 40 ps)" [ps [tcl::mathfunc::max {*}$tile_spreads]]]
     puts [format "  between tile means: %.1f ps (part 30 ps)" [ps [spread $tile_means]]]
     if { [llength $top] } {

@@ -1,8 +1,7 @@
 # Earliest and latest clock-to-output of the tile's outputs, for its min view
 #
-# Runs in the flow's environment beside do-generate_abstract (make run,
-# FLOW_VARIANT=views, one corner in CORNERS), on the same database, SPEF and
-# view SDC, with the same clock settings as write_timing_model.
+# Runs beside do-generate_abstract with the same clock settings as
+# write_timing_model.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc

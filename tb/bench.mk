@@ -22,7 +22,7 @@ TOP_RTL := $(call design_files,caprx,rtl/caprx_pkg.sv $(filter-out rtl/caprx_pkg
 TOP_BENCH := tb/models/icg_asap7.sv $(wildcard tb/caprx_tb_*.sv) tb/caprx_tb.sv
 TOP_RUNS ?= +test=workload +test=train +test=ring,+seed=1 +test=ring,+seed=6 +test=resets,+seed=2 +test=bridge_main,+seed=3 +test=bridge_main,+seed=7 +test=bridge_ring,+seed=4 +test=bridge_ring,+seed=9,+read_back +test=dac,+seed=5 +test=stalls,+seed=6 +test=stalls,+seed=11
 
-# Other helpers that a design instantiates are found in rtl/ by module name.
+# Other modules that a design instantiates are found in rtl/ by module name.
 $(BENCH_DIR)/caprx_tile/caprx_tile_tb: $(TILE_RTL) $(TILE_BENCH) $(wildcard rtl/*.sv)
 	@mkdir -p $(@D)
 	$(VERILATOR) $(BENCH_FLAGS) -y rtl +libext+.sv --top-module caprx_tile_tb --Mdir $(@D)/obj -o ../$(@F) \
@@ -33,10 +33,9 @@ $(BENCH_DIR)/caprx/caprx_tb: $(TOP_RTL) $(TOP_BENCH) $(wildcard rtl/*.sv)
 	$(VERILATOR) $(BENCH_FLAGS) -y rtl +libext+.sv --top-module caprx_tb --Mdir $(@D)/obj -o ../$(@F) \
 	  $(TOP_RTL) $(TOP_BENCH) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
-# Each entry of a run list holds one run's plusargs, joined by commas, and
-# gets its own log. A run passes when it exits cleanly with no error and the
-# last line it prints is BENCH PASS. Verilator's own closing lines, which
-# start with "- ", are skipped.
+# Each run list entry holds one run's plusargs joined by commas. A run passes
+# when it exits cleanly with no error and its last line, ignoring Verilator's
+# closing "- " lines, is BENCH PASS.
 define run_benches
 	@failed=0; \
 	for run in $(2); do \

@@ -770,12 +770,10 @@ module caprx_tb;
     return error_i * error_i + error_q * error_q;
   endfunction
 
-  // Run in training mode straight after a reset, with no mse_window write, so
-  // the first window is 2^10 valid errors. The first two symbols after the
-  // reset are not whole and leave no valid error, so the window needs two
-  // decisions more. The generator is held, and a state written while it holds
-  // must not move the held symbol: the state is chosen so that its next symbol
-  // differs.
+  // With no mse_window write after a reset, the first training window is 2^10
+  // valid errors and needs two decisions more, because the first two symbols are
+  // not whole. The generator is held, and the state written meanwhile is chosen
+  // with a different next symbol, because that write must not move the held one.
   task automatic held_reference_window();
     localparam int WINDOW = 1 << 10;
     logic [LANES*VECTOR_BITS-1:0] level_vector;
@@ -968,13 +966,12 @@ module caprx_tb;
       fail("the read-back sweep did not give both outcomes of the interrupted write");
   endtask
 
-  // rst_n alone during back-to-back ring requests to three tiles and the
-  // top. The node answers every request: status 0 before the reset acts, 3
-  // for the one in flight, 1 until the release has reached the ring side,
-  // then 0 again. Afterwards every register of the three tiles holds its
-  // reset value or the value of a write taken after the release. A short
-  // pulse can fall wholly between two requests' decisions and then meets
-  // none, so only a long one must give status 1.
+  // rst_n alone is pulsed during back-to-back ring requests to three tiles and
+  // the top, and every request is answered with status 0 before the reset acts,
+  // 3 for the one in flight, 1 until the release reaches the ring side, then 0.
+  // Every register of the three tiles ends with its reset value or a write taken
+  // after the release, and only a long pulse must give status 1 because a short
+  // one can fall wholly between two decisions.
   task automatic main_reset_in_traffic(input int reset_cycles, input int delay_cycles);
     int centre;
     bit reset_done = 1'b0;
@@ -1113,15 +1110,12 @@ module caprx_tb;
     return sample_time - RING_PERIOD_NS;
   endfunction
 
-  // rst_n of the minimum length at every clk offset against a request and the
-  // one sent right after its response, from a pulse whose release reaches the
-  // node before the first request byte to one that falls after the response.
-  // Each request gets exactly one answer: status 1 when rst_n was low at its
-  // decision edge, status 0 when it was decided after the release, and status
-  // 0 or 3 when decided before the fall. The node sees the fall two ring
-  // edges late, so a status 3 is seen on ring_out 2.5 to 3.5 ring cycles after
-  // the fall and a status 0 before that. Only a write decided after the
-  // release outlives the reset.
+  // A minimum-length rst_n swept over every clk offset against a request and the
+  // one after its response gives status 1 if rst_n was low at the decision edge,
+  // 0 if decided after the release and 0 or 3 if decided before the fall, and
+  // only a write decided after the release outlives the reset. The node sees the
+  // fall two ring edges late, so status 3 is answered on ring_out 2.5 to 3.5 ring
+  // cycles after the fall and status 0 before that.
   localparam int SWEEP_LEAD_RING_CYCLES = 6;
 
   task automatic main_reset_sweep();
@@ -1269,22 +1263,17 @@ module caprx_tb;
   endtask
 
   // Reads against the release of rst_n at every clk offset, from before the
-  // first request byte to after the response. Each read is answered with
-  // status 1 when rst_n was low at its decision edge, else with the control
-  // word's reset value.
+  // first request byte to after the response. Each read gets status 1 if rst_n
+  // was low at its decision edge, else the control word's reset value.
   //
-  // A bridge clk half that kept its toggles through the reset makes an access
-  // of its own once it is released. Its acknowledge answers a read decided in
-  // the first or second ring cycle after the release has reached the node,
-  // too early for the read's own access and, from the second cycle, with the
-  // other access's data. No later read sees it, so the second read is timed
-  // to the second cycle wherever the first one leaves the node free, and the
-  // sweep counts the offsets where neither read falls in that window. The
-  // second read starts at the earliest in the cycle after the last response
-  // byte, which the busy rule allows. Such a clk half is left with a request
-  // toggle that differs from the cleared ring half only after an odd number
-  // of performed requests, so the count since the last release is made odd
-  // before each reset.
+  // A bridge clk half that kept its toggles through the reset makes an access of
+  // its own once released, and its acknowledge answers a read decided in the
+  // first or second ring cycle after the release reaches the node (from the
+  // second cycle with the other access's data). The second read is timed to that
+  // second cycle wherever the first leaves the node free, and the sweep counts
+  // the offsets where neither read falls in the window. The count of performed
+  // requests is made odd before each reset, because only then does the stale
+  // request toggle differ from the cleared ring half.
   localparam int RELEASE_LEAD_RING_CYCLES = 2;
 
   task automatic release_read_sweep();
@@ -2057,11 +2046,10 @@ module caprx_tb;
     if (stall_accesses < 2)
       fail("too few accesses inside a stall");
 
-    // MSE windows of 4 errors. Each run of 42 vectors after a gap gives 40
-    // whole symbols, the first two being the ones after the gap. Between two
-    // sets of reads exactly 40 valid errors reach the monitors: the last 9
-    // whole symbols of the run before, which waited in the tiles through the
-    // stall, and 31 of this run.
+    // MSE windows of 4 errors
+    // Each 42-vector run after a gap gives 40 whole symbols. Between two sets of
+    // reads exactly 40 valid errors reach the monitors (the last 9 whole symbols
+    // of the run before, held in the tiles through the stall, and 31 of this run).
     begin
       int tile;
       logic [15:0] low;
@@ -2086,13 +2074,11 @@ module caprx_tb;
                        count, count_2));
     end
 
-    // Snapshot rule in every monitor, with windows of one error. Vectors come
-    // in threes between gaps, so only the third of each three is whole, and
-    // each three that leaves the tiles completes one window in all twelve
-    // monitors alike. Three such groups fill the tiles before the window
-    // restarts. A window completes between the mse_low read of a tile and
-    // its two mse_count reads, and both must return the count of that
-    // snapshot.
+    // Snapshot rule in every monitor, with windows of one error
+    // Vectors come in threes between gaps, so only the third of each three is
+    // whole and each three that leaves the tiles completes one window in all
+    // twelve monitors alike. A window completes between a tile's mse_low read and
+    // its two mse_count reads, and both must return that snapshot's count.
     begin
       logic [15:0] low;
       logic [15:0] count;

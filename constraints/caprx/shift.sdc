@@ -10,7 +10,6 @@ set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Shift
-# scan_en is 1 for the whole shift, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds both resets inactive while it shifts, so the reset synchronizers carry no transition.
@@ -75,7 +74,7 @@ set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # The resets are held inactive by case analysis in shift, so they need no bound here.
 
 # Crossings between clk and ring_clk
-# Bridge words are held until a toggle has passed a two-flop synchronizer on the other side, so each crossing path is bounded by one clk period and has no hold check.
+# Bridge words are held until a toggle has passed a two-flop synchronizer on the other side, so each crossing is bounded by 1 ns, the functional clk period, and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1000
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1000

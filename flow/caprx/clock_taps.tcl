@@ -1,10 +1,4 @@
 # Register taps of the top's clock, before the tree builder runs
-#
-# The top's registers and clock gates are split by strip or channel into
-# segments, each with a tap buffer at its centre. The builder then makes one
-# small tree under each tap (and under each clock gate), never a tree across
-# the tile array. The taps are tied to the distribution and delay-matched
-# after the tree (clock_tree.tcl).
 
 set block [ord::get_db_block]
 set units [$block getDefUnits]

@@ -1,11 +1,6 @@
 # Clock distribution of the top, after the tree builder
 #
-# The builder has made a small tree under each register tap (clock_taps.tcl).
-# Here the root buffer goes in at the port, a trunk runs up the centre
-# channel to three band drivers for the tiles and three for the taps, and
-# each tap gets a delay chain that puts its registers at the tile pins'
-# arrival plus the tile's insertion delay. The structure and its sizes are
-# derived in the specification (Clocking).
+# Structure and sizes are derived in the Almandine-CAPRX specification (Clocking).
 
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
@@ -156,7 +151,7 @@ foreach inst $::clock_tree_buffers {
 }
 
 # Arrivals with the placement estimate (ps)
-# The flow SDC brings the arrival helpers. It is read again with the tree
+# The flow SDC loads the clock_arrival procs. It is read again with the tree
 # in place once the distribution is balanced (post_cts.tcl).
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -79,12 +79,10 @@ export HOLD_SLACK_MARGIN = 10
 export TOP_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Clocks
-# The tree builder balances the top's registers and clock gates from clk.
-# The tiles' clock pins are off the net while it runs, and get their own
-# distribution afterwards (clock_tree.tcl in POST_CTS_TCL), balanced against
-# it with the tile's insertion delay from its Liberty view. Timing repair
-# waits for both and for the SDC read again after them (post_cts.tcl), so
-# that the port budgets follow the tree.
+# The tiles' clock pins are off the net while the builder runs, and they get
+# their own distribution in post_cts.tcl, balanced with the tile's insertion
+# delay from its Liberty view. Timing repair waits for it and for the SDC read
+# again after it, so that the port budgets follow the tree.
 export PRE_CTS_TCL = $(CAPRX_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CAPRX_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

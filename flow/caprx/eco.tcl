@@ -1,10 +1,4 @@
 # Top hold ECO on the routed database
-#
-# Runs in the flow's environment (make run, FLOW_VARIANT=eco) on a copy of
-# the routed top. Each hold endpoint that hold_endpoints.tcl found under the
-# margin in either mode gets buffers in front of it, sized by its slack;
-# only those cells are placed, and the block is detailed-routed again on
-# its global routes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -60,11 +54,10 @@ dict for {name slack} $worst {
 utl::info FLW 912 "eco: $inserted hold buffers inserted"
 
 # Output drivers at the pins
-# A timing view lumps each port's net into a capacitance, so the resistance
-# of a long port net in front of the chip's load is missing from it: ports
-# driven from about 100 um inside read up to 42 ps early in the views
-# (signoff-clean-1). Each output whose driver stands farther from its pin
-# than TOP_ECO_PORT_DISTANCE gets a buffer placed at the pin.
+# We buffer every output driven from farther than TOP_ECO_PORT_DISTANCE at its
+# pin, because a timing view lumps the port net into a capacitance and misses
+# its resistance. Ports driven from about 100 um inside read up to 42 ps early
+# in the views (signoff-clean-1).
 set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
@@ -108,12 +101,10 @@ check_placement
 
 global_route -end_incremental
 
-# Detailed route again from the kept guides, with every signal and clock
-# wire taken out. An incremental detailed route recomputes pin access for
-# the cells beside each new buffer and stopped with DRT-1231 (a pin
-# without access point on a net it had not touched, run top-eco-2); from
-# no wires at all it computes pin access for every cell, as the flow's own
-# route stage did on this placement.
+# Every signal and clock wire is taken out and routed again from the kept
+# guides, because the incremental router stopped with DRT-1231 on a net it had
+# not touched (top-eco-2). From no wires it computes pin access for every cell,
+# as the flow's own route stage did.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {

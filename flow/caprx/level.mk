@@ -1,9 +1,4 @@
-# Top level caprx, with caprx_tile as a hardened macro: synthesis to a GDS
-# merged with the tile's, and the hand-off views
-#
-# OpenROAD-flow-scripts keeps its databases in $(BUILD)/caprx. Each stage
-# reruns when its own inputs change: the sources, the Tcl hooks of the
-# stage, its section of config.mk, or the tile's views.
+# Top level caprx with caprx_tile as a hardened macro
 
 TOP_FLOW := flow/caprx
 TOP_CONFIG := $(abspath $(TOP_FLOW)/config.mk)
@@ -124,10 +119,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/final.setting
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	test -s $(TOP_RESULTS)/6_final.spef
 
-# Hold ECO on a copy of the routed top: the hold endpoints under the
-# margin in either mode at SS or FF, from the final extraction, get buffers
-# in front of them (eco.tcl); then the stock finish stage extracts again.
-# TOP_FINAL names it for sign-off, hand-off and checks.
+# Hold ECO on a copy of the routed top, extracted again by the stock finish stage
 TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/caprx/eco
 TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/caprx/eco
 $(TOP_WORK)/eco_endpoints.txt: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/eco.settings

@@ -1,7 +1,4 @@
 # Placed top level: timing at both corners, utilization and regions
-#
-# openroad -exit flow/caprx/place_report.tcl, with TOP_DB, TOP_SDC_FILE,
-# TOP_SLOW_LIBS, TOP_FAST_LIBS, TOP_SET_RC and TOP_FLOW_DIR.
 
 define_corners slow fast
 foreach lib $::env(TOP_SLOW_LIBS) {

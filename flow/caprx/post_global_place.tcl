@@ -45,7 +45,7 @@ foreach inst [scan_flops] {
 }
 scan_stitch_columns $clk_flops {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]}
 scan_connect_chain [scan_serpentine $ring_flops] {scan_in[18]} {scan_out[18]}
-utl::info FLW 903 "scan: [llength $ring_flops] ring_clk flops in chain 18"
+utl::info FLW 904 "scan: [llength $ring_flops] ring_clk flops in chain 18"
 
 release_regions
 global_connect

@@ -1,10 +1,5 @@
 # Timing repair on the global placement, ahead of legalization
 
-# The stock place stage repairs no timing, and its environment lacks the
-# ORFS slack margins, so the margin comes under a name of our own. Hold is
-# left to the clock tree: with ideal clocks the timer moves the tile's
-# outputs ahead of the clock edge by the tile's insertion delay, so hold
-# at the tile pins means nothing before the tree is built.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
@@ -13,6 +8,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The stock place stage repairs no timing and lacks the ORFS slack margins, so
+# we pass TOP_SETUP_MARGIN. Hold waits for the clock tree, because with ideal
+# clocks the tile's outputs look early by the tile's insertion delay.
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 
 puts "After repair"

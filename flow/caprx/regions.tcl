@@ -1,15 +1,10 @@
 # Placement regions of the top level
 
-# The global placer of this OpenROAD release counts every site outside a
-# region as blocked inside it, so a small region ends with negative free
-# area and the placer diverges (GPL-0302, GPL-0304). The detailed placer
-# treats a region as a fence, and with the strips and channels taken by
-# regions the other cells found no rows. We therefore spread each region's
-# members over their box ourselves and hold them FIRM through global
-# placement only (the macro placer refuses fixed standard cells before it),
-# so that the rest is placed around them. Legalization then moves them by
-# about a micron at most. The box stays on the block as the property
-# "caprx_region NAME", and each member carries caprx_region, for the checks.
+# We create no placer regions, because the global placer diverges on a small
+# one (GPL-0302, GPL-0304) and the detailed placer treats a region as a fence.
+# Instead each region's members are spread over their box and held FIRM through
+# global placement only, and the box stays on the block as the property
+# "caprx_region NAME" for the checks.
 
 # Spread the instances in order over the box, filling along its long side so
 # that neighbours in the list stay neighbours on silicon.

@@ -1,8 +1,4 @@
 # Timing of one stage in one mode at both corners, and the clock latencies
-#
-# openroad -exit flow/caprx/stage_report.tcl, with TOP_DB, TOP_STAGE (cts,
-# grt or final), TOP_MODE, TOP_MODE_SDC, TOP_SPEF, TOP_SLOW_LIBS,
-# TOP_FAST_LIBS, TOP_SET_RC and TOP_TILE_VIEWS.
 
 define_corners slow fast
 foreach lib $::env(TOP_SLOW_LIBS) {
@@ -65,9 +61,8 @@ if { $mode != "func" } {
 }
 
 # Clock latencies
-# The tile's registers see its clock pin's arrival plus the tile's own
-# insertion delay, which its Liberty view gives as the clock tree path arcs
-# of the clock pin. Values are taken at the middle of any table.
+# The tile's registers see its clock pin's arrival plus the insertion delay
+# from its Liberty view.
 source [file join [file dirname [info script]] liberty_insertion.tcl]
 
 set time_unit [sta::time_sta_ui 1e-12]

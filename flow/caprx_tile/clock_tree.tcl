@@ -38,12 +38,10 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# The tree builder clusters the clock gates like macros and balances the
-# free registers against them with delay buffers on the free branch. Its
-# estimate of the gated branches runs long, so the free registers come out
-# one delay buffer late (about 17 ps at SS). Delay buffers that serve only
-# free registers are removed while the free registers stay later than the
-# gated ones by more than half a buffer.
+# The tree builder overestimates the gated branches, so its delay buffers leave
+# the free registers about one buffer (17 ps at SS) late. We remove delay
+# buffers that serve only free registers while those stay later than the gated
+# ones by more than half a buffer.
 proc balance_free_registers {} {
   set block [ord::get_db_block]
   set free_pins {}

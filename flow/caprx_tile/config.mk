@@ -1,8 +1,8 @@
 # Band tile caprx_tile on ASAP7, settings for OpenROAD-flow-scripts
 
-# level.mk passes VERILOG_FILES, NUM_CORES and DONT_USE_CELLS on the command
-# line, because the platform overwrites DONT_USE_CELLS. It reruns a stage
-# when that stage's section below changes.
+# The platform overwrites DONT_USE_CELLS, so level.mk passes it on the command
+# line. Note that level.mk reads every comment of one or two words below as a
+# section name, and it reruns a stage when that stage's section changes.
 
 TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TILE_ROOT := $(abspath $(TILE_FLOW_DIR)/../..)

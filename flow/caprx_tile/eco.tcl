@@ -1,10 +1,7 @@
 # Band tile setup ECO on the routed database: threshold swaps only
 #
-# Runs in the flow's environment (make run, FLOW_VARIANT=eco) on a copy of
-# the routed tile and writes 5_route.odb of the eco variant, from which the
-# stock finish stage extracts and writes 6_final again. LVT and SLVT cells
-# share their footprints and pins, so a swap moves nothing and leaves every
-# wire in place.
+# LVT and SLVT cells share footprints and pins, so a swap leaves every wire in
+# place.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc

@@ -1,11 +1,5 @@
 # Band tile pins and scan flops, after the floorplan is initialized
 
-# Inputs sit on the south edge and outputs on the north edge, all on M5.
-# Chain i runs up the i-th quarter of the tile, so scan_in[i] and
-# scan_out[i] share the quarter's centre line, and the top's hop from one
-# band to the next crosses the channel straight. clk takes the south centre,
-# with pipe_en and rst_n beside it because both reach every clock gate.
-
 # ORFS sources this inside a proc, and the procs below share these.
 global die_left die_width die_bottom die_top reserved keepout
 
@@ -86,6 +80,7 @@ proc place_group {names from to edge} {
 
 # South edge, west to east
 place_group [port_names smp_data*] 0.02 0.43 south
+# pipe_en and rst_n sit beside clk because both reach every clock gate.
 place_at pipe_en 0.46 south
 place_at clk 0.50 south
 place_at rst_n 0.54 south
@@ -99,6 +94,8 @@ place_group [concat [port_names dec_sym*] dec_valid] 0.40 0.58 north
 place_group [concat [port_names err_i*] [port_names err_q*] err_valid] 0.66 0.98 north
 
 # Chain ends, one per quarter
+# Chain i runs up the i-th quarter, so the top's hop from one band to the next
+# crosses the channel straight.
 foreach fraction $quarters input [port_names scan_in*] output [port_names scan_out*] {
   place_at $input $fraction south
   place_at $output $fraction north

@@ -1,8 +1,4 @@
-# Band tile: synthesis to GDS, checks, views and hand-off
-#
-# OpenROAD-flow-scripts keeps its databases in $(BUILD)/caprx_tile. Each
-# stage here reruns when its own inputs change: the sources and SDC for
-# synthesis, the Tcl hooks of a stage, or that stage's section of config.mk.
+# Band tile caprx_tile
 
 TILE_FLOW := flow/caprx_tile
 TILE_CONFIG := $(abspath $(TILE_FLOW)/config.mk)

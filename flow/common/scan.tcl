@@ -260,13 +260,11 @@ proc scan_stitch_columns {flops in_ports out_ports} {
   return $lengths
 }
 
-# Setup repair can isolate an SI load over and over: while a flop's QN also
-# starts a critical path, every pass puts one more buffer in front of the
-# side branch, whose hop has most of a cycle to spare. Each chain is cut
-# back to its first buffer after setup repair and before hold repair, so the
-# critical net still sees one small load and hold buffers land behind it.
-# Only buffers that drive nothing but the chain are taken, and only those
-# named by a setup move, so hold, port and placement buffers stay.
+# Setup repair adds one more buffer in front of an SI load on every pass while
+# the flop's QN also starts a critical path, though the scan hop has most of a
+# cycle to spare. We cut each chain back to its first buffer between setup and
+# hold repair, and only take buffers that drive nothing but the chain and are
+# named by a setup move.
 proc scan_unbuffer_hops {{patterns {rebuffer* split*}}} {
   set names {}
   foreach inst [scan_flops] {
