@@ -104,9 +104,10 @@ puts [format "utilization %s: %.1f%% (logic over core less macros, %.0f um2), %.
   [expr { 100 * ([dict get $area logic] + [dict get $area tap]) / $free }]]
 
 # Utilization at the start
-# The specification fixes the outline from the synthesized area, and the
-# floorplan database already holds the larger scan flops, so the cells are
-# counted in the synthesized database and the core in the floorplan.
+# Cells are counted in the synthesized database and the core in the
+# floorplan, because the outline is fixed from the synthesized area
+# (Almandine-CAPRX specification, RTL freeze) and the floorplan database
+# already holds the larger scan flops.
 if { [info exists ::env(MEASURE_START_PCT)] } {
   foreach name {MEASURE_START_DB MEASURE_SYNTH_DB} {
     if { ![info exists ::env($name)] } {
