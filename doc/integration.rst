@@ -100,7 +100,7 @@ Supply
 
 The block's supply pins are its M9 straps, 1.6 um wide and running the
 height of the core. VDD has 42 straps centred at x = 13.392 + 10 k um and
-VSS 43 straps at x = 8.392 + 10 k um (``top-route-3`` and ``signoff-clean-2``). Below them the top
+VSS 43 straps at x = 8.392 + 10 k um (``top-route-3`` to ``signoff-clean-3``). Below them the top
 has horizontal 1.6 um M8 straps on a 4.32 um pitch, two of each rail over
 every band channel, and stacked vias down to the tiles' M5 straps.
 
@@ -142,13 +142,13 @@ Against the nominal 0.7 V the block uses:
      - sum
      - budget
    * - VDD
-     - 0.22% (1.55 mV, ``signoff-clean-2``)
-     - 1.68% (11.80 mV, ``signoff-clean-2``)
+     - 0.22% (1.55 mV, ``signoff-clean-3``)
+     - 1.68% (11.80 mV, ``signoff-clean-3``)
      - 1.90% (13.35 mV)
      - 3%
    * - VSS
-     - 0.29% (2.02 mV, ``signoff-clean-2``)
-     - 1.75% (12.20 mV, ``signoff-clean-2``)
+     - 0.29% (2.02 mV, ``signoff-clean-3``)
+     - 1.75% (12.20 mV, ``signoff-clean-3``)
      - 2.04% (14.22 mV)
      - 3%
 
@@ -177,20 +177,20 @@ included, with the sign-off extraction of each corner.
      - run
    * - ``clk``
      - 19,764
-     - 482.4 (448.6 to 519.1)
-     - 298.9 (275.9 to 318.1)
-     - ``signoff-clean-2``
+     - 482.3 (448.6 to 518.3)
+     - 298.8 (275.9 to 317.6)
+     - ``signoff-clean-3``
    * - ``ring_clk``
      - 99
-     - 127.3 (122.2 to 133.3)
+     - 127.3 (122.2 to 133.2)
      - 75.2 (71.9 to 78.3)
-     - ``signoff-clean-2``
+     - ``signoff-clean-3``
 
 The port budgets count from the mean clock arrival at the top's own
-registers, which sign-off put at 468.2 ps (SS), 362.3 ps (TT) and 300.4 ps
+registers, which sign-off put at 468.4 ps (SS), 362.5 ps (TT) and 300.7 ps
 (FF) for ``clk``, and at 127.3, 94.2 and 75.2 ps for ``ring_clk``
-(``signoff-clean-2``). The port registers lie within 25 ps of that mean
-(19.5 ps at SS, 24.5 ps at FF).
+(``signoff-clean-3``). The port registers lie within 25 ps of that mean
+(19.9 ps at SS, 21.4 ps at TT, 24.7 ps at FF).
 
 The skew budget through the hierarchy is 100 ps, made of 40 ps inside a
 tile, 30 ps between tile clock pins and 30 ps between top registers and tile
@@ -208,27 +208,27 @@ registers.
      - 40
      - 32.4
      - 21.6
-     - ``signoff-clean-2``
+     - ``signoff-clean-3``
    * - between the tiles' mean arrivals
      - 30
-     - 16.3
-     - 12.7
-     - ``signoff-clean-2``
+     - 15.6
+     - 12.3
+     - ``signoff-clean-3``
    * - top registers, farthest from the tiles' mean
      - 30
-     - 36.2 (over its share)
-     - 22.7
-     - ``signoff-clean-2``
+     - 36.1 (over its share)
+     - 22.6
+     - ``signoff-clean-3``
    * - through the hierarchy
      - 100
-     - 70.4
-     - 42.2
-     - ``signoff-clean-2``
+     - 69.8
+     - 41.7
+     - ``signoff-clean-3``
 
 The top's earliest register, ``g_lane[1].u_lane_input.smp_data[36]``, lies
-36.2 ps before the tiles' mean at SS, over the 30 ps share, while the total
-stays inside its 100 ps. ``ring_clk`` has 11.1 ps of skew at SS and 6.4 ps
-at FF (``signoff-clean-2``).
+36.1 ps before the tiles' mean at SS, over the 30 ps share, while the total
+stays inside its 100 ps. ``ring_clk`` has 11.0 ps of skew at SS and 6.3 ps
+at FF (``signoff-clean-3``).
 
 Port budgets
 ------------
@@ -291,6 +291,13 @@ into 10 fF. The clock uncertainty is 30 ps for setup and 8 ps for hold, with
 derates of 0.95 early and 1.05 late on cells and nets. A driver that is
 weaker, or a load that is larger, uses up margin that the views do not show.
 
+Every output is driven from within 10 um of its pin. The top's ECO stage
+places a BUFx4 at the pin of each output whose driver stood farther in (20
+ports: ``dac_out_data[84:91]``, ``dac_out_data[94]``, ``dac_out_data[254]``,
+``ring_out_data[6]`` and ``scan_out`` 0, 1, 4, 5, 8, 9, 12, 13 and 14,
+``signoff-clean-3``), so that the port net's resistance stays small and the
+views hold.
+
 As an example, take a chip register that launches ``adc_data`` on a clock
 branch balanced to the block's mean arrival. Its clock-to-output delay and
 the wire to the pin must fit in 500 ps at SS. For the decisions, the chip's
@@ -298,9 +305,9 @@ capturing register gets the 600 ps left of the cycle after the block's
 400 ps, less its own setup time and the uncertainty.
 
 Note that the block's own hold repair assumed the minimum delay of 0. After
-the top's hold ECO, the top meets hold by +10.1 ps at SS and +8.6 ps at FF,
-and the flat analysis of both levels by +22.7 ps at SS and +6.2 ps at FF in
-func and +9.9 ps at FF in shift (``signoff-clean-2``).
+the top's ECO stage, the top meets hold by +10.5 ps at SS and +9.5 ps at FF,
+and the flat analysis of both levels by +24.5 ps at SS and +6.3 ps at FF in
+func and +9.3 ps at FF in shift (``signoff-clean-3``).
 
 Resets
 ------
@@ -426,38 +433,38 @@ sign-off run.
      - total
      - run
    * - top's own cells
-     - 3.747
-     - 4.156
+     - 3.753
+     - 4.159
      - 0.034
-     - 7.938
-     - ``signoff-clean-2``
+     - 7.946
+     - ``signoff-clean-3``
    * - one tile
      - 8.301
      - 5.853
      - 0.074
      - 14.228
-     - ``signoff-clean-2``
+     - ``signoff-clean-3``
    * - twelve tiles
      - 
      - 
      - 
      - 170.740
-     - ``signoff-clean-2``
+     - ``signoff-clean-3``
    * - block
      - 
      - 
      - 
-     - 178.678
-     - ``signoff-clean-2``
+     - 178.686
+     - ``signoff-clean-3``
 
 That is 14.9 pJ per symbol, or 3.7 pJ per bit at 48 Gb/s. By cell group, the
 top's own cells take 2.551 mW in the clock network, 1.546 mW in registers
-and 3.840 mW in logic (``signoff-clean-2``), and a tile 2.277, 2.082 and
-9.870 mW (``tile-signoff-2``, repeated in ``signoff-clean-2``). In
+and 3.848 mW in logic (``signoff-clean-3``), and a tile 2.277, 2.082 and
+9.870 mW (``tile-signoff-2``, repeated in ``signoff-clean-3``). In
 ``top-route-1``, with the stock tree, the block took 179.4 mW and the top's
 own cells 8.942 mW.
 
-The activity annotates every pin, 79,969 of 79,969 at the top and 111,239
+The activity annotates every pin, 80,009 of 80,009 at the top and 111,239
 of 111,239 in a tile. The workloads differ, however. The tile's case runs
 2,600 cycles with ``pipe_en`` at 1 for 85% of them, while the top's workload
 test runs 18,866 cycles with ``adc_valid`` at 1 for only 8.6% of them.
@@ -475,11 +482,11 @@ the block.
      - SLVT share
      - run
    * - top's own cells
-     - 23,549
+     - 23,569
      - 0
      - 0
      - 0.0%
-     - ``signoff-clean-2``
+     - ``signoff-clean-3``
    * - one tile
      - 30,345
      - 0
@@ -493,11 +500,11 @@ the block.
      - 9.0%
      - ``tile-eco-1``
    * - block
-     - 383,381
+     - 383,401
      - 0
      - 35,640
      - 8.5%
-     - ``signoff-clean-2``
+     - ``signoff-clean-3``
 
 SLVT cells give more than half of the tile's leakage, 37.0 of 70.1 uW
 (``tile-route-1``) and 41.0 of 73.8 uW after the ECO (``tile-eco-1``).
@@ -536,7 +543,7 @@ level only for flat analysis across both levels.
 
 A Liberty timing arc has one delay, and ``write_timing_model`` fills a
 clock-to-output arc with the latest arrival at the port. The earliest
-arrival at the same port is up to 24.5 ps sooner at SS (``signoff-clean-2``),
+arrival at the same port is up to 27.0 ps sooner at SS (``scan_out[2]``, ``signoff-clean-3``),
 where a bus bit is reached over paths of different length. The min views
 are the same views with each clock-to-output table moved down to the
 earliest arrival, so the chip reads both at each corner, for example in
@@ -563,8 +570,10 @@ serves better.
 Open items
 ----------
 
-The block is not signed off as a whole (see the README). These are the open
-items that affect integration, each with its figure.
+The block is signed off and released as 1.0 (see the README), and the
+hand-off views agree with flat timing of each level within 1.35 ps at SS,
+TT and FF (``liberty-check``, ``signoff-clean-3``). These open items affect
+integration, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -573,30 +582,14 @@ items that affect integration, each with its figure.
    * - item
      - figure
      - run
-   * - timing views
-     - ``liberty-check`` fails on the views of commit a1f0c14. They carry
-       only the latest clock-to-output of each output, so the earliest is
-       later in the views than in flat timing: at SS by up to 17.1 ps on
-       ``dac_out_data``, 14.3 ps on ``dec_data``, 7.9 ps on
-       ``ring_out_data`` and 24.5 ps on ``scan_out``; at FF the tile's by up
-       to 7.7 ps. The latest clock-to-output of ``dac_out_data[91]`` is
-       15.3 ps and of ``scan_out[0]`` 41.7 ps earlier in the view than in
-       flat timing, and ``scan_in[7]`` has hold 12.8 ps better in the view.
-       Every input arc of the other ports agrees within 1 ps. The min
-       views, the top's views from flat timing and the buffers at the
-       output pins remove these misses (within 1.2 ps at every corner,
-       ``liberty-views-1``), and come with the next clean run
-     - ``signoff-clean-2``
    * - skew share
-     - the top's earliest register lies 36.2 ps before the tiles' mean at
-       SS against a 30 ps share; the 100 ps total holds (70.4 ps)
-     - ``signoff-clean-2``
-
-Until the views of a clean run with these fixes are handed off, the chip should time the block with the flat
-netlists and SPEF of both levels, or keep 25 ps of extra hold margin on the
-block's outputs and ``scan_in``, and 20 ps of extra setup margin on
-``dac_out_data`` (42 ps on ``scan_out``); at FF the view gives
-``dac_out_data[91]`` a latest clock-to-output 19.5 ps early.
+     - the top's earliest register lies 36.1 ps before the tiles' mean at
+       SS against a 30 ps share; the 100 ps total holds (69.8 ps)
+     - ``signoff-clean-3``
+   * - SPEF by corner
+     - the sign-off extraction has one set of wire resistance and
+       capacitance for every corner, so the SS and FF files are the same
+     - ``signoff-clean-3``
 
 The kit has no LVS deck, so the block's LVS was made by
 tracing the layout against the netlist.

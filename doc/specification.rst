@@ -474,6 +474,15 @@ commit and run record give that reason. The first routed runs of both levels
 called for no RTL change: the tile's setup miss closed by an ECO, and the
 top's misses lie in its clock tree, grid and hold repair.
 
+A read of the RTL against the team's style rules, after the release
+commit, found comments that run to four or more sentences in
+``caprx_reset_sync``, ``caprx_ring_bridge_clk`` and ``caprx_tile``, two that
+string facts along with a colon (``caprx``, ``caprx_pkg``), an unused
+constant (``RING_BYTES`` in ``caprx_pkg``) and four assertions that restate
+the assignment above them (``pipe_gate_enable`` in the filter, equalizer,
+reference and slicer). They stay as they are, because the RTL is frozen and
+a change would rebuild every stage of both levels.
+
 The tile outline follows from the synthesized cell area of that RTL,
 3,426.5 um2 (29,109 cells before scan, repair and the tree). At 58%
 utilization the core is 5,877.7 um2. With the plan's height over width of

@@ -246,6 +246,24 @@ extracted parasitics and propagated clocks, in functional mode.
      - n/a
      - n/a
      - 752 s, passed
+   * - ``signoff-clean-3``
+     - 3bb1b44
+     - ``make signoff`` in one piece from a clean worktree: SIGNOFF PASS at both levels and every own script passes, ``liberty-check`` included
+     - +10.2
+     - 0
+     - +10.5 (SS), +9.5 (FF)
+     - 0
+     - stock classes only
+     - 148 hold and 20 port buffers; 5 h 2 min
+   * - ``release-runs-3``
+     - 3bb1b44, on the build of ``signoff-clean-3``
+     - ``signoff run --release`` of both levels: SIGNOFF PASS at both, lock compared; release 1.0
+     - +10.2
+     - 0
+     - +10.5 (SS), +9.5 (FF)
+     - 0
+     - stock classes only
+     - tile 12 min, top 2,556 s
 
 Records
 -------
@@ -268,3 +286,5 @@ Records
 - ``signoff_clean_2.rst``: the second one-piece ``make signoff``, in which both levels pass.
 - ``release_runs_2.rst``: the release runs of both levels at its commit.
 - ``liberty_views_1.rst``: the fixes of the hand-off views' misses against flat timing, and the ECO variant with output buffers at the pins.
+- ``signoff_clean_3.rst``: the third one-piece ``make signoff``, in which both levels and every own script pass.
+- ``release_runs_3.rst``: the release runs of release 1.0.

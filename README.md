@@ -12,53 +12,46 @@ symbols per cycle (48 Gb/s raw).
 
 ![Routed top, M2 to M7: twelve tiles, the top's M6 and M7 routing over them](runs/pictures/caprx_routed.png)
 
-Sign-off status. In the one-piece `make signoff` of a clean worktree at
-commit a1f0c14 (run `signoff-clean-2`), both levels gave SIGNOFF PASS, the
-top after its scripted hold ECO on the routed database (148 buffers, a full
-detailed route from the kept global routes). Every own script passed but
-`liberty-check`, so the run failed. The release runs at a1f0c14 on that
-build gave SIGNOFF PASS for both levels, lock included
-(`runs/release_runs_2.rst`). The design is **not signed off as a whole**,
-and release 1.0 is not made, because the hand-off Liberty views of that
-commit disagree with flat timing (`liberty-check`, see Open). The fixes
-landed after a1f0c14: min views, the top's views written from flat timing,
-and buffers at the output pins in the top's ECO stage. On the databases of
-`signoff-clean-2`, the top's with the new ECO stage run on its routed
-database, they bring both levels' views within tolerance at SS, TT and FF
-(`runs/liberty_views_1.rst`). They change the top's layout, so the
-next step is a clean run at the current commit, and the release after it.
-Every miss is listed in `signoff/pending` with its figure. The RTL is frozen
+Sign-off status. The block is signed off and released as 1.0 at commit
+3bb1b44. The one-piece `make signoff` of a clean worktree at that commit
+(run `signoff-clean-3`, 5 h 2 min) gave SIGNOFF PASS for both levels, the
+top after its scripted ECO stage on the routed database (148 hold buffers
+and 20 buffers at output pins), and every own script passed. The release
+runs on that build gave SIGNOFF PASS for both levels with the lock compared
+(`runs/release_runs_3.rst`). `signoff/pending` holds no row. The open
+findings that do not fail a check are listed under Open. The RTL is frozen
 at commit 42b55de (see the specification, section RTL freeze).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 12 symbols per cycle | 12 (`bench_symbols_per_cycle`) | `ci-function`, `signoff-clean-2` |
+| throughput | 12 symbols per cycle | 12 (`bench_symbols_per_cycle`) | `ci-function`, `signoff-clean-3` |
 | tile throughput | 1 symbol per cycle | 1 | `ci-function`, `tile-signoff-2` |
-| bit-exact against the model | every output | all 9 tile cases and the 3 top cases, on RTL and on the final netlists | `ci-function`, `signoff-clean-2` |
+| bit-exact against the model | every output | all 9 tile cases and the 3 top cases, on RTL and on the final netlists | `ci-function`, `signoff-clean-3` |
 | LMS loop | at most 8 cycles | 5 enabled edges (RTL assertion in every run) | `ci-function` |
-| tile timing, routed | 1.0 GHz, setup and hold at SS, TT and FF | setup +5.3 ps at SS, hold +12.8 ps at FF, both modes; SIGNOFF PASS | `signoff-clean-2` |
-| top timing, routed | 1.0 GHz | after the hold ECO, both modes: setup +13.6 ps at SS; hold +10.1 ps at SS, +13.1 ps at TT, +8.6 ps at FF (before it -12.1, -2.5 and -1.2 ps in `top-route-3`) | `signoff-clean-2` |
-| flat timing of both levels | setup and hold met | func: setup +5.2 ps at SS, hold +22.7 ps at SS and +6.2 ps at FF; shift: setup +884.9 ps at SS, hold +22.7 ps at SS and +9.9 ps at FF | `signoff-clean-2` |
+| tile timing, routed | 1.0 GHz, setup and hold at SS, TT and FF | setup +5.3 ps at SS, hold +12.8 ps at FF, both modes; SIGNOFF PASS | `signoff-clean-3` |
+| top timing, routed | 1.0 GHz | after the ECO stage, both modes: setup +10.2 ps at SS; hold +10.5 ps at SS, +14.7 ps at TT, +9.5 ps at FF (before it -12.1, -2.5 and -1.2 ps in `top-route-3`); SIGNOFF PASS | `signoff-clean-3` |
+| flat timing of both levels | setup and hold met | func: setup +5.2 ps at SS, hold +24.5 ps at SS and +6.3 ps at FF; shift: setup +884.9 ps at SS, hold +23.1 ps at SS and +9.3 ps at FF | `signoff-clean-3` |
 | clock skew, tile | 40 ps | 32.4 ps at SS, extracted (insertion 182.7 ps mean) | `tile-signoff-2` |
-| clock skew through the hierarchy | at most 100 ps | 70.4 ps at SS, 42.2 ps at FF over 19,764 registers (`measure-skew`); tile means 16.3 ps apart at SS | `signoff-clean-2` |
-| port skew, clock slew | at most 50 ps, 60 ps at TT | top port skew 19.5 ps at SS, 24.5 ps at FF, worst clock pin slew 35.8 ps at TT; the clocks group passes at both levels | `signoff-clean-2` |
-| static drop | 3% (1% tile, 2% top) | tile 0.29%; top VDD 1.68%, VSS 1.75%; summed per rail 1.90% and 2.04% (`measure-ir-sum`) | `signoff-clean-2` |
-| DRC | no class beyond a stock block's | tile clean; top only the 16 classes that stock blocks break | `signoff-clean-2` |
-| LVS, antennas, routing | clean | clean at both levels (LVS by tracing, the kit has no deck; the kit has no antenna rules) | `signoff-clean-2` |
-| slew and load | Liberty limits | no pin over them at either level | `signoff-clean-2` |
+| clock skew through the hierarchy | at most 100 ps | 69.8 ps at SS, 41.7 ps at FF over 19,764 registers (`measure-skew`); tile means 15.6 ps apart at SS | `signoff-clean-3` |
+| port skew, clock slew | at most 50 ps, 60 ps at TT | top port skew 19.9 ps at SS, 24.7 ps at FF, worst clock pin slew 35.4 ps at TT; the clocks group passes at both levels | `signoff-clean-3` |
+| static drop | 3% (1% tile, 2% top) | tile 0.29%; top VDD 1.68%, VSS 1.75%; summed per rail 1.90% and 2.04% (`measure-ir-sum`) | `signoff-clean-3` |
+| DRC | no class beyond a stock block's | tile clean; top only the 16 classes that stock blocks break | `signoff-clean-3` |
+| LVS, antennas, routing | clean | clean at both levels (LVS by tracing, the kit has no deck; the kit has no antenna rules) | `signoff-clean-3` |
+| slew and load | Liberty limits | no pin over them at either level | `signoff-clean-3` |
 | tile utilization at start | 58% | 58.3% (91.654 x 67.896 um), 67% routed | `tile-route-1` |
-| block outline | about 1.7:1, fixed at RTL freeze | 431.784 x 257.040 um (1.68:1), in the die_area goals of both levels | `signoff-clean-2` |
+| block outline | about 1.7:1, fixed at RTL freeze | 431.784 x 257.040 um (1.68:1), in the die_area goals of both levels | `signoff-clean-3` |
 | channels | at most 12 um | 10.298 um between lanes, 10.404 um between bands | `top-route-1` |
-| routing layers | tile M1 to M5, top to M7 | met at both levels | `signoff-clean-2` |
-| SLVT share | at most 28% per level | tile 9.0% (count of cells); top 0.0% (`measure-slvt`) | `signoff-clean-2` |
-| scan | every register but the synchronizers' first stages, shift through every chain | tile 4 chains of 352; top 19 chains; shift simulation passes at both levels | `signoff-clean-2` |
-| four-state reset | no control output unknown after reset | passes on RTL and on the final netlists | `signoff-clean-2` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `ci-function`, `signoff-clean-2` |
-| mutants | 85% and 70% caught | pass at both levels with no survivor; mutant 20 (a bridge reset) is caught at 29 of 73 release offsets, the other 44 show no effect at any port | `ci-function`, `signoff-clean-2` |
+| routing layers | tile M1 to M5, top to M7 | met at both levels | `signoff-clean-3` |
+| SLVT share | at most 28% per level | tile 9.0% (count of cells); top 0.0% (`measure-slvt`) | `signoff-clean-3` |
+| scan | every register but the synchronizers' first stages, shift through every chain | tile 4 chains of 352; top 19 chains; shift simulation passes at both levels | `signoff-clean-3` |
+| four-state reset | no control output unknown after reset | passes on RTL and on the final netlists | `signoff-clean-3` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `ci-function`, `signoff-clean-3` |
+| mutants | 85% and 70% caught | pass at both levels with no survivor; mutant 20 (a bridge reset) is caught at 29 of 73 release offsets, the other 44 show no effect at any port | `ci-function`, `signoff-clean-3` |
 | DAC bus | exactly 2 cycles | 2 (port rule in every top run) | `ci-function`, caprx_tb dac |
 | ring response | at most 12 ring_clk cycles | 7 worst case by analysis, 6 in simulation | caprx_tb ring |
+| hand-off views | Liberty of both levels at SS and FF agree with flat timing | within 1.35 ps at the tile and 1.22 ps at the top, at SS, TT and FF (`liberty-check`, tolerance 3 ps + 0.5%) | `signoff-clean-3` |
 | CI | about 20 minutes | 752 s from a clean worktree of 807e029, empty HOME and build folder | `ci-lanes-3` |
 
 Sizes. The plan estimated about 26,000 cells for a tile and 14,000 for the
@@ -75,9 +68,9 @@ are, since the filter's and equalizer's Booth rows and carry-save trees hold
 
 Power at TT with the workload test's activity (sign-off's power group,
 100% of pins annotated): a tile takes 14.23 mW (8.30 internal, 5.85
-switching, 0.07 leakage), and the block 178.68 mW: 170.74 mW in the twelve
-tiles and 7.94 mW in the top's own cells (3.75 internal, 4.16 switching,
-0.03 leakage), run `signoff-clean-2`. The integration notes give the split
+switching, 0.07 leakage), and the block 178.69 mW: 170.74 mW in the twelve
+tiles and 7.95 mW in the top's own cells (3.75 internal, 4.16 switching,
+0.03 leakage), run `signoff-clean-3`. The integration notes give the split
 by level and the Vt counts.
 
 The figures come from the runs recorded in `runs/`; the run names refer to
@@ -85,15 +78,23 @@ its table.
 
 ## Release
 
-Release 1.0 is not made. The release runs (`signoff run
-signoff/NAME.toml --release`) at a1f0c14, on the build of the clean run
-`signoff-clean-2`, gave SIGNOFF PASS for caprx_tile (about 13 minutes) and
-caprx (2,654 s). The clean run took 4 h 48 min. Its hand-off (GDS, LEF,
-netlist, SPEF at SS and FF, SDC by mode, Liberty at SS, TT and FF of both
-levels) is listed with sizes and md5 in its `build/handoff/MANIFEST.txt`
-(commit a1f0c14, 21 files), and its Liberty views fail `liberty-check`.
-Still needed for 1.0: a clean run at a commit that holds the view fixes,
-in which every own script passes, and the release runs on it.
+Release 1.0 is commit 3bb1b44 (tag `caprx-1.0`). It was signed off by
+`make signoff` in one piece from a clean worktree with an empty build
+folder (`signoff-clean-3`, 5 h 2 min), in which both levels gave SIGNOFF
+PASS and every own script passed, and by `signoff run signoff/NAME.toml
+--release` for each level in the checkout on that build, with the lock
+compared: SIGNOFF PASS for caprx_tile (12 minutes) and caprx (2,556 s),
+run `release-runs-3`.
+
+The hand-off of both levels is GDS (the top merged with the tile's), LEF,
+final netlist, SPEF at SS and FF, SDC for the func and shift modes, and
+Liberty at SS, TT and FF with a min view beside each. `make handoff` writes
+it to `build/handoff/` with a manifest of sizes, md5 and commit; the
+manifest of the release build (27 files) is `runs/handoff_manifest.txt`.
+`doc/integration.rst` tells the chip how to place and close the block. What
+stays open is listed under Open. Commits after the release change
+documents and comments only; the next `make signoff` reruns the stages
+whose scripts they touch.
 
 ## Layout of the repository
 
@@ -151,11 +152,11 @@ top's build and `signoff run`, the top's Liberty views and the hand-off
 manifest, and then the project's own scripts. It writes the time of each
 stage to `build/signoff_times.txt` and a summary to
 `build/signoff_summary.txt`, and fails unless both levels give SIGNOFF PASS
-and every own script passes. Run in one piece at a1f0c14
-(`signoff-clean-2`), it took 4 h 48 min: 79 minutes for the tile, 116 for
-the top with its hold ECO, 31 for the top's `signoff run` (the tile's ran
-beside the top's build), then the views and the own scripts. Both levels
-passed, and it failed on `liberty-check`. A stage reruns when the content
+and every own script passes. Run in one piece at 3bb1b44
+(`signoff-clean-3`), it took 5 h 2 min: 93 minutes for the tile, 110 for
+the top with its ECO stage, 33 for the top's `signoff run` (the tile's ran
+beside the top's build), then 65 for the views and the own scripts, and it
+passed. A stage reruns when the content
 of its inputs changes, not their dates. `make handoff` builds the hand-off
 alone: GDS, LEF, netlist, SPEF at SS and FF from the sign-off extraction,
 SDC by mode, and Liberty at SS, TT and FF of both levels with a min view
@@ -171,29 +172,25 @@ and `make check-floorplan`. The build folder is `build/`.
 
 ## Open
 
-Every miss of the sign-off runs and of the own scripts stands in
-`signoff/pending` with its figure. The classes are:
+`signoff/pending` holds no row. These findings fail no check and stay
+open, each with its figure:
 
-- `liberty-check` fails in `signoff-clean-2`, as in `signoff-clean-1`.
-  The views of a1f0c14 carry one clock-to-output arc per output, the
-  latest, so the earliest is up to 24.5 ps later in them than in flat
-  timing (SS). The top's `dac_out_data` and `scan_out` ports driven from 88
-  to 119 um inside the edge have their latest clock-to-output up to 19.5 ps
-  (FF) and 41.7 ps (SS) early in the views, since the views lump the port
-  net. The top's `scan_in` hold is up to 12.8 ps early, since its views were
-  written on the tile's view. The fixes landed after a1f0c14 (min views,
-  the top's views from flat timing, buffers at the output pins) pass the
-  check on the databases of that run, and `make liberty-check` passes at
-  both levels and every corner once the top's ECO stage has run again
-  (`liberty-views-1`). They await a clean run. Until then the chip should use the margins in the
-  integration notes.
-- No `make signoff` has passed in one piece. In the run at a1f0c14 both
-  levels gave SIGNOFF PASS and only `liberty-check` failed.
-- The clock review's open findings: the 30 ps share between top and tile
-  registers is exceeded at FF at the clock tree stage (33.5 ps, CLK-2), and
-  the feeds from the register pair buffers to the taps are long and slow
-  (CLK-7), though every clock pin meets its slew limit.
+- The skew split gives 30 ps between the top's registers and the tiles'
+  mean. The top's earliest register lies 36.1 ps before that mean at SS
+  (22.6 ps at FF), while skew through the hierarchy stays at 69.8 ps of
+  its 100 ps (`signoff-clean-3`).
+- The clock review's open findings: the same share exceeded at FF at the
+  clock tree stage (33.5 ps, CLK-2), and the feeds from the register pair
+  buffers to the taps are long and slow (CLK-7), though every clock pin
+  meets its slew limit.
 - Mutant 20 is caught at 29 of the 73 release offsets of the bench's sweep.
+  The other 44 show no effect at any port.
 - The sign-off extraction has one set of wire resistance and capacitance
   for every corner, so the hand-off SPEF files at SS and FF are the same
   file (same md5 in the manifest).
+- A read of the RTL against the style rules found long comments, an unused
+  constant and four assertions that restate an assignment. The RTL keeps
+  them, since it is frozen (specification, section RTL freeze).
+- The layout picture above shows the routed top of `top-route-3`, before
+  the ECO stage's 168 buffers; it was not drawn again from the release
+  build.
