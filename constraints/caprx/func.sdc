@@ -10,6 +10,7 @@ set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Scan off
+# scan_en stays at 0 in functional operation, so every scan flop takes its D input and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation

@@ -10,6 +10,7 @@ set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Shift
+# scan_en is 1 for the whole shift, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds both resets inactive while it shifts, so the reset synchronizers carry no transition.

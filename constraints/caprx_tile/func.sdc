@@ -5,7 +5,7 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan off
+# Scan is off in functional mode: every scan flop takes D and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation

@@ -5,7 +5,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan shift
+# Shift mode: every scan flop takes SI, and every clock gate is held open through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation
