@@ -264,6 +264,24 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - stock classes only
      - tile 12 min, top 2,556 s
+   * - ``ci-lanes-4``
+     - 77b7550
+     - CI from a clean worktree, empty HOME and build folder: failed in the tile's early run, ``exceptions`` (two case analyses without a reason after a comment edit)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 816 s, failed
+   * - ``ci-lanes-5``
+     - e788ee1
+     - CI as ``ci-lanes-4``, with the reasons restored
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 770 s, passed
 
 Records
 -------
@@ -288,3 +306,4 @@ Records
 - ``liberty_views_1.rst``: the fixes of the hand-off views' misses against flat timing, and the ECO variant with output buffers at the pins.
 - ``signoff_clean_3.rst``: the third one-piece ``make signoff``, in which both levels and every own script pass.
 - ``release_runs_3.rst``: the release runs of release 1.0.
+- ``ci_lanes_4.rst``: CI after the release, its failure on the constraint comments and the pass after the fix.

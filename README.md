@@ -52,7 +52,7 @@ at commit 42b55de (see the specification, section RTL freeze).
 | DAC bus | exactly 2 cycles | 2 (port rule in every top run) | `ci-function`, caprx_tb dac |
 | ring response | at most 12 ring_clk cycles | 7 worst case by analysis, 6 in simulation | caprx_tb ring |
 | hand-off views | Liberty of both levels at SS and FF agree with flat timing | within 1.35 ps at the tile and 1.22 ps at the top, at SS, TT and FF (`liberty-check`, tolerance 3 ps + 0.5%) | `signoff-clean-3` |
-| CI | about 20 minutes | 752 s from a clean worktree of 807e029, empty HOME and build folder | `ci-lanes-3` |
+| CI | about 20 minutes | 770 s from a clean worktree of e788ee1, empty HOME and build folder | `ci-lanes-5` |
 
 Sizes. The plan estimated about 26,000 cells for a tile and 14,000 for the
 top's own logic, about 326,000 for the block. The corrected plan in the
@@ -144,7 +144,7 @@ placement with its floorplan and scan check and `signoff run --early` on the
 placed tile and on the top's netlist, synthesized on views of the placed
 tile (4 threads). `.ci/run` installs what this needs and calls it. From an
 empty build folder and an empty HOME, in a clean worktree of commit
-807e029, it passed in 752 s (run `ci-lanes-3`).
+e788ee1, it passed in 770 s (run `ci-lanes-5`).
 
 `make signoff` rebuilds both levels from a clean checkout: the tile to GDS
 with its setup ECO and its views, then the tile's `signoff run` beside the
