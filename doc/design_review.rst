@@ -274,6 +274,118 @@ who worked latency, slew, skew, the clock gates and scan shift through it.
        sign-off judges. Open: buffer the feeds at the pair buffer.
      - the clocks check of sign-off on ``top-route-3``.
 
+Release 1.1 stall counter
+-------------------------
+
+The stall counter of release 1.1 and its ECO were reviewed before any
+implementation, by a reader with no part in them who was given only the
+requirements, the specification and the interface. The cases worked were the
+requests that meet on the new word, each reset alone, the scan chain and
+shift, hold on the new flops at FF and the skew of their clock. Each finding
+below changed the specification or the interface before the patches were
+written, except SR-1, whose register definition is the requirement itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - A gap of three cycles costs five tap updates, because the two symbols
+       after it are not whole, but the count reports 3. Firmware cannot
+       correct for it, since it never learns the number of gaps, and the
+       first read after reset also holds every idle cycle before training.
+     - medium
+     - None to the count, which is defined by the request for the change as
+       the held cycles. The interface now says that the two symbols after a
+       gap are not counted, that a calibration hold is one long gap, and
+       that firmware clears the word with a read when training starts.
+     - interface, Stall counter; ``stall_count`` checks of ``caprx_tb``
+       (gaps of 1 to hundreds of cycles, count against the held cycles).
+   * - SR-2
+     - The routed 1.0 top is filled, so with every 1.0 cell locked the new
+       cells have no free site, and the ``[frozen]`` except list named
+       neither the filler cells nor the nets that the stage itself changes
+       (clock leaves, scan link, nets split by hold buffers).
+     - high
+     - The stage takes the filler cells out before legalizing, as the 1.0
+       ECO stage does, and places fill again after routing. The except list
+       names the filler cells and every net whose connections the stage
+       changes.
+     - the ``frozen`` and ``placement`` checks of the ECO's sign-off run.
+   * - SR-3
+     - New clock pins on 1.0 leaves, and the rerouted leaves, change the
+       latency of the 1.0 flops on them, and nothing timed them again.
+     - medium
+     - At most four new flops a leaf. The ECO's sign-off run times the whole
+       top in both modes at SS and FF, and the run record gives setup and
+       hold beside those of 1.0, with the skew through the hierarchy.
+     - the ECO's sign-off run and ``measure`` on the 1.1 build.
+   * - SR-4
+     - The new flop that copies ``pipe_en`` joins ``adc_valid`` beside the
+       top register block, far from the port, which lengthens a port net
+       that feeds the four ``pipe_en`` registers, and the stage had no setup
+       check.
+     - medium
+     - The gate that takes ``adc_valid`` starts at the port, so the branch is
+       short. The stage reports setup and hold on every changed endpoint.
+       The 1.1 views are held to flat timing by ``liberty-check``.
+     - ``liberty-check`` on the 1.1 views and the ECO stage's endpoint
+       report.
+   * - SR-5
+     - The hold check covered only the new flops. The sixteen ``top_rdata``
+       D pins and the SI pin after the splice also get new fan-in, shift
+       mode was not named, and the 10 ps margin was not defined.
+     - medium
+     - The stage checks every endpoint whose fan-in changed, with
+       ``scan_en`` free so that shift paths are timed, at SS and FF, against
+       the 10 ps margin of the 1.0 ECO stage, stated in the specification.
+     - the ECO stage's endpoint report and the ECO's sign-off run.
+   * - SR-6
+     - The new flops' clock arrivals were not given against the 30 ps share
+       between top and tile registers.
+     - low
+     - The new flops hang on 1.0 leaves and arrive with those registers.
+       The run record gives their arrivals at SS and FF.
+     - ``measure`` skew on the 1.1 build and the ECO's run record.
+   * - SR-7
+     - The first copy of ``pipe_en`` loaded ``top_reset | !adc_valid``, so
+       it was set, not cleared, by reset, against the rule that reset
+       clears every clk register of the top but the DAC bus data.
+     - low
+     - Fixed in the RTL patch. ``run_q`` clears on ``top_reset`` and loads
+       ``adc_valid``, exactly like a ``pipe_en`` register, and the count
+       advances while it is 0. The assertion is ``run_q == pipe_en``.
+     - the assertion in ``caprx`` in every bench run, and ``four-state``
+       on the patched RTL.
+   * - SR-8
+     - The cut at the old D net was right only if a read of 0x03 loaded
+       ``top_rdata`` with 0 in 1.0, which the documents did not state.
+     - low
+     - The specification states it: the read-data gate opens on every read
+       of the top registers, and the multiplexer gives 0 at 0x03.
+     - the ``equiv`` check of the ECO's sign-off run.
+   * - SR-9
+     - A clearing read in flight at a ring reset could act with no
+       response, and the cycles in which it can were not given, so a bench
+       had no outcome to check.
+     - low
+     - The interface gives the window (request register loaded by edge e+2
+       of the ring reset's sampling) and the bounds of the next read.
+     - ``stall_count`` checks of ``caprx_tb`` (ring reset during a read).
+   * - SR-10
+     - The ECO had no targets of its own, and the chain was left as 16 or
+       17 with no length.
+     - low
+     - The ECO's configuration bounds the added cells and area, and the run
+       record names the chain with its lengths in 1.0 and 1.1.
+     - the ``goals`` check of the ECO's sign-off run and ``scan-shift`` on
+       the 1.1 netlist.
+
 Settled by the specification
 ----------------------------
 

@@ -366,6 +366,11 @@ Top registers are ring target 12.
      - [3:0]
      - 10
      - the MSE window is 2^N valid errors (``err_valid`` at 1), N = 0 to 15
+   * - 0x03
+     - ``stall_count``
+     - [15:0]
+     - 0
+     - release 1.1 only, read only: the clk cycles in which the tiles' ``pipe_en`` was 0 since the end of the top's reset or since the last read of this word, saturating at 0xFFFF; the read clears it
    * - 0x10 + 4t
      - ``mse_low[t]``
      - [15:0]
@@ -389,6 +394,65 @@ next completed sum covers a whole window of the new length. Reading
 ``mse_high`` and ``mse_count`` without a read of ``mse_low`` before them
 returns the words of the last snapshot, so software reads low, high, count in
 that order and never mixes two windows.
+
+Stall counter
+~~~~~~~~~~~~~
+
+``stall_count`` exists from release 1.1 on; in release 1.0 address 0x03 reads
+0 like any unlisted address. It counts the clk cycles in which the tiles were
+held, that is, in which ``pipe_en`` was 0. ``pipe_en`` in cycle c is the
+registered ``adc_valid`` of cycle c-1, gated by the lane reset, so a cycle
+without a vector at the ports is counted one cycle later. Firmware reads the
+word once when training starts, to clear it, and again after a calibration
+hold, and extends training by the cycles that the second read returns. A
+value of 0xFFFF means 65,535 held cycles or more. The count holds only the
+held cycles. After each gap the next two symbols are not whole and train no
+tap (see the specification, Gaps), which the count does not include. A
+calibration hold is one long gap, so those two cycles are small beside it.
+
+A read of 0x03 presented to the top registers in cycle n acts at edge n+2
+(the read edge). It loads ``top_rdata`` with the count before that edge, which
+covers every held cycle up to and including the cycle that ends at edge n+1.
+At the read edge the count restarts: it becomes 1 if ``pipe_en`` was 0 in the
+cycle that ends at the read edge, else 0. Writes to 0x03 have no effect on
+the count.
+
+Where requests meet:
+
+- A held cycle that ends at the read edge is not in the returned value and is
+  the first cycle of the new count, so no held cycle is lost or counted
+  twice across a read.
+- At saturation the count stays at 0xFFFF through held cycles. A read then
+  returns 0xFFFF and the count restarts at 1 or 0 as above.
+- ``rst_n`` in mid-count: from the first edge at which the top's reset is
+  set (edge j+4 for ``rst_n`` low in cycle j) the count is 0 and stays 0
+  while the reset lasts; the cycles of the reset itself are not counted. The
+  first cycle after the top's reset ends is always held, because the lanes'
+  ``pipe_en`` registers load ``adc_valid`` only from the edge after their
+  reset ends, so the count is 1 after that cycle and counts on from there.
+- A read in the first cycles after ``rst_n`` ends: until the ring side has
+  seen the release, every request is answered with status 1 and performs
+  nothing. The bridge starts no access while the top's reset is set, and an
+  access takes two more edges to reach the top registers, so the first read
+  that is performed acts at least two edges after the top's reset ends and
+  returns at least 1. A read of ``stall_count`` in flight when ``rst_n`` is
+  asserted is answered with status 3 and read data 0, and the reset clears
+  the count.
+- ``ring_rst_n`` in mid-count: the count is not cleared and counts on
+  through the ring reset. A read performed after the ring reset returns
+  every held cycle since the last read or the top's reset, the cycles of the
+  ring reset included.
+- A read of ``stall_count`` in flight when ``ring_rst_n`` is asserted acts
+  at the top registers if the bridge's clk half started it before the ring
+  reset reached that half. With edge e the clk edge that first samples
+  ``ring_rst_n`` low, that is the case when the bridge's request register
+  loaded at or before edge e+2, and the read then acts at edge e+5 at the
+  latest. The count is returned into ``top_rdata`` and restarts, but the
+  ring node sends no response, so those cycles are lost to firmware. If the
+  access had not started, the count is untouched. Either way, the next read
+  of ``stall_count`` after a ring reset returns at most the held cycles
+  since the last read that firmware received, and at least those of the
+  cycles after edge e+5.
 
 Register ring
 -------------

@@ -1022,3 +1022,115 @@ Every register but the synchronizers' first stages is a scan flop. A tile has
 four chains stitched by location, joined through the bands of each lane
 column by the top. The top adds two chains of its own clk registers and one
 of its ring_clk registers, so no chain crosses clocks.
+
+Release 1.1: stall counter
+--------------------------
+
+Release 1.1 adds one read-only word to the top registers, ``stall_count`` at
+address 0x03 (see the interface description, Top registers and Stall
+counter). Firmware reads it to learn how long the converters' background
+calibration held the equalizers, and extends training by that many cycles.
+The change is a functional ECO on the routed top of release 1.0. The tile,
+its views and its GDS do not change, and the top keeps its ports and its set
+of timing arcs. The frozen RTL and flow of release 1.0 stay as they are, so
+``make signoff`` still builds release 1.0.
+
+Function
+~~~~~~~~
+
+A new module ``caprx_stall_counter`` in the top registers holds two things.
+
+- ``run_q`` is a copy of the lanes' ``pipe_en`` registers. It clears while
+  ``top_reset`` is 1 and otherwise loads ``adc_valid``. The lane resets and
+  ``top_reset`` are loaded from the same synchronizer output at the same
+  edge, so ``run_q`` equals every lane's ``pipe_en`` in every cycle. The
+  count is taken from this copy, not from ``pipe_en``, so the ``pipe_en``
+  nets, the block's widest fan-out, carry no new load. An assertion in
+  ``caprx`` checks ``run_q == pipe_en`` for every lane in every cycle after
+  reset.
+- ``count_q`` (16 bits) clears while ``top_reset`` is 1. At a read of 0x03 it
+  loads 1 if ``run_q`` is 0, else 0. Otherwise it adds 1 in each cycle with
+  ``run_q`` at 0, unless it is 0xFFFF.
+
+The read returns ``count_q`` through the existing read multiplexer and the
+``top_rdata`` register. That register's clock gate opens on every read of
+the top registers (and on reset), and in release 1.0 the multiplexer gives 0
+for address 0x03, so a read of 0x03 loaded ``top_rdata`` with 0.
+
+Seventeen flops are added (16 count, 1 run). No flop of release 1.0 changes
+its function except the sixteen ``top_rdata`` flops, whose next state now
+includes the count at address 0x03.
+
+The patches
+~~~~~~~~~~~
+
+``eco/`` holds the change as two patches, applied by make to copies of
+``rtl/`` and ``tb/`` under the build folder:
+
+- the RTL patch adds ``rtl/caprx_stall_counter.sv`` (one module) and changes
+  ``caprx_top_registers`` (the instance, the address and the read
+  multiplexer entry) and ``caprx`` (``adc_valid`` to the top registers, and
+  the assertion above);
+- the bench patch adds the stall counter's checks to the top bench.
+
+The patched RTL is synthesized with the top's own synthesis settings. That
+netlist is the reference of the ECO's equivalence check.
+
+ECO stage
+~~~~~~~~~
+
+The stage starts from the routed top after its hold ECO stage, the database
+of release 1.0, and changes it as follows.
+
+1. The new registers' logic is synthesized from ``caprx_stall_counter`` as
+   it stands in the patched RTL, with the top's cells and exclusions. Its
+   cells are added under their synthesized register names, with their inputs
+   joined to the existing nets of ``top_reset``, ``adc_valid`` and the top
+   registers' boundary registers (``sel_q``, ``we_q``, ``addr_q``). Each
+   input joins the buffered copy of its signal that is driven nearest to the
+   read-data flops, except ``adc_valid``, which is joined at its port net.
+2. The sixteen ``top_rdata`` flops keep their 1.0 D-input logic. Since a
+   read of 0x03 loaded 0 in release 1.0, the new next state is the old next
+   state OR the term "read at 0x03, not in reset, count bit". One gate per
+   bit joins that term to the old D net, and one address decode serves the
+   sixteen bits. The released registers are DFFHQN cells, so the patch reads
+   the inverted values on their QN nets. The patched synthesis would rebuild the whole
+   read multiplexer, which this cut at the old D net leaves in place. The
+   equivalence check proves the result against the patched synthesis
+   register by register.
+3. The filler cells are taken out, as in the 1.0 ECO stage. New cells start
+   at the mean of the pins they connect and are legalized into free sites
+   with every other 1.0 cell locked. The gate that takes ``adc_valid`` starts
+   at that port, so the port net gains a short branch and no long one. The
+   rest serve the read path and the boundary registers, so they land beside
+   the top register block. No 1.0 logic, clock or tap cell moves.
+4. Each new flop takes ``clk`` from the leaf net of the nearest 1.0 register
+   on the ungated clock, at most four new flops a leaf. The leaves keep their
+   drivers, so no tap, trunk or tile clock buffer changes, and the new flops
+   arrive with the 1.0 registers of their leaf. The run record gives their
+   arrivals at SS and FF beside the 1.0 figures.
+5. The new flops are SDFH scan flops like every other top register. They are
+   spliced into the link of the top's clk chains (16, west, or 17, east)
+   whose two flops lie nearest them, which lengthens that chain by 17
+   flops. The other chains are unchanged.
+6. Setup and hold are checked on every endpoint whose fan-in changed: the
+   new flops' D and SI pins, the sixteen ``top_rdata`` D pins and the SI pin
+   after the splice. The check runs at SS and FF with the flow constraints,
+   in which ``scan_en`` is free, so functional and shift paths are both
+   timed. An endpoint under the 10 ps hold margin of the 1.0 ECO stage gets
+   buffers in front of it. That margin stands on top of sign-off's zero,
+   which already holds the 8 ps hold uncertainty.
+7. Global routing runs incrementally for the new nets. As in the 1.0 ECO
+   stage, every signal and clock wire is then taken out and routed again
+   from the kept guides, because the incremental detailed router stopped on
+   pins of untouched nets there (``top-eco-2``). Fill is placed again, and
+   the GDS is merged with the unchanged tile.
+
+The stage reports the cells and area that it adds. The ECO has its own
+sign-off configuration with the same locked limits, whose ``[frozen]`` table
+starts from the release 1.0 top database and keeps the ports, pins and their
+order, the outline, the clock tree and the placement of every 1.0 cell. Its
+except list names the added cells, the filler cells, and the nets whose
+connections the stage changes (the sixteen D nets, the clock leaves and the
+scan link). Its own targets bound the added cells and area from the patch
+netlist, and give setup and hold per mode and corner beside those of 1.0.
