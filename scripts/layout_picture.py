@@ -10,9 +10,9 @@ COLOURS = {
     "u_dac_stage1": 0xd62728, "u_dac_stage2": 0xff7f0e, "u_ring_node": 0x2ca02c, "u_bridge_ring": 0x2ca02c,
     "u_bridge_clk": 0x98df8a, "g_lane": 0x9467bd, "g_monitor": 0xbcbd22, "u_output_pack": 0xe377c2,
     "u_filter": 0x1f77b4, "u_equalizer": 0xd62728, "u_taps": 0xff7f0e, "u_slicer": 0x2ca02c,
-    "u_config": 0x9467bd, "u_reference": 0x8c564b,
+    "u_config": 0x9467bd, "u_reference": 0x8c564b, "u_top_registers": 0x1f77b4, "stall": 0xd62728,
 }
-ORDER = ["die", "row", "block", "tap", "cell"] + [name for name in COLOURS if name.startswith(("u_", "g_"))] + ["pin"]
+ORDER = ["die", "row", "block", "tap", "cell"] + [name for name in COLOURS if name.startswith(("u_", "g_"))] + ["stall", "pin"]
 
 
 def save_picture(layout, top, layers, order, colours, png_path, width):
