@@ -138,16 +138,30 @@ set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set new_cells {}
 
 # adc_valid is taken through a buffer at its port, so that the port net
-# gains one short branch and the long wire to the counter has its own driver.
+# gains one short branch, and carried to the counter by a chain of buffers
+# about 60 um apart: one buffer over the whole way left 0.51 ns of slew
+# (stall-eco-1).
 set port_net [[$block findBTerm adc_valid] getNet]
 set port_box [[$block findBTerm adc_valid] getBBox]
 set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-set port_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] stall_adc_valid_buffer]
-set port_copy [odb::dbNet_create $block stall_net_adc_valid]
-[$port_buffer findITerm A] connect $port_net
-[$port_buffer findITerm Y] connect $port_copy
-dict set port_nets adc_valid $port_copy
-lappend new_cells $port_buffer
+set units [$block getDefUnits]
+set stages [expr {max(1, int(ceil(double([distance $port_point $anchor]) / (60 * $units))))}]
+set fixed_place [dict create]
+set chain_net $port_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] stall_adc_valid_buffer$stage]
+  set output [odb::dbNet_create $block stall_net_adc_valid$stage]
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $output
+  set share [expr {double($stage) / $stages}]
+  dict set fixed_place $buffer [list \
+    [expr {round([lindex $port_point 0] + $share * ([lindex $anchor 0] - [lindex $port_point 0]))}] \
+    [expr {round([lindex $port_point 1] + $share * ([lindex $anchor 1] - [lindex $port_point 1]))}]]
+  lappend new_cells $buffer
+  set chain_net $output
+}
+dict set port_nets adc_valid $chain_net
+puts "stall: adc_valid carried by $stages buffers"
 set touched [list $port_net]
 set new_flops {}
 set new_nets [dict create]
@@ -182,14 +196,16 @@ foreach cell $patch_cells {
   lassign $cell name master_name pins
   set name [string map {\\ {}} $name]
   if {[string match DFFHQN* $master_name]} {
-    set inst [odb::dbInst_create $block $scan_master "u_top_registers.$name"]
+    # Bus brackets are escaped as in the released register names, or the
+    # SPEF of the finish stage names pins that no reader finds (STA-1650).
+    set inst [odb::dbInst_create $block $scan_master "u_top_registers.[string map {\[ \\\[ \] \\\]} $name]"]
     lappend new_flops $inst
   } else {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       stall_fail "no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master "stall_[string trim $name _]"]
+    set inst [odb::dbInst_create $block $master "stall_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]"]
   }
   lappend new_cells $inst
   foreach pin $pins {
@@ -219,12 +235,21 @@ foreach inst $new_cells {
   dict set place $inst $anchor
 }
 
-dict set place $port_buffer $port_point
-set place_skip [list $port_copy]
+# Each join gate starts at its read-data flop, to keep the D wire short.
+for {set bit 0} {$bit < 16} {incr bit} {
+  foreach iterm [[[[lindex $read_flops $bit] findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set fixed_place [$iterm getInst] [centre [lindex $read_flops $bit]]
+    }
+  }
+}
+dict for {inst point} $fixed_place {
+  dict set place $inst $point
+}
 
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
-    if {$inst eq $port_buffer} {
+    if {[dict exists $fixed_place $inst]} {
       continue
     }
     set sum_x 0
@@ -232,7 +257,7 @@ for {set round 0} {$round < 30} {incr round} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [lsearch -exact $place_skip $net] >= 0} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
       }
       # A wide released net pulls from its driver only
@@ -445,8 +470,14 @@ $second_pin connect $previous_net
 utl::info FLW 932 "stall: [llength $order] flops spliced into the chain from $best_port between [$first getName] and [$second getName]"
 
 # Hold on the new endpoints and the read-data flops, with the flow SDC, in
-# which scan_en is free so that scan hops are timed too
+# which scan_en is free so that scan hops are timed too. New nets get the
+# placement estimate and released nets their extracted parasitics again,
+# since the estimate read up to 30 ps of false hold misses on released
+# paths (stall-eco-1).
 estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 set endpoints {}
 foreach inst $new_flops {
   lappend endpoints [get_pins "[$inst getName]/D"] [get_pins "[$inst getName]/SI"]

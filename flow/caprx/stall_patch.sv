@@ -29,6 +29,18 @@ module caprx_stall_patch (
     .count(count)
   );
 
-  assign rdata_d_new = rdata_d | ({16{clear && !reset}} & count);
+  // The term joins each old D net through one OR2x2 beside its flop, the
+  // fastest join on that path (an AO21x1 there cost 34 ps, stall-eco-1).
+  logic [15:0] term;
+
+  assign term = {16{clear && !reset}} & count;
+
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_join
+    OR2x2_ASAP7_75t_L u_join (
+      .A(rdata_d[bit_index]),
+      .B(term[bit_index]),
+      .Y(rdata_d_new[bit_index])
+    );
+  end
 
 endmodule
