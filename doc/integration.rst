@@ -567,6 +567,25 @@ since each of the twelve clk pins sees a different slew (58 to 81 ps at
 SS); the chip needs them only for flat analysis, where the tile's netlist
 serves better.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only word ``stall_count`` at top register 0x03
+(see the interface description). It is made by a functional ECO on the
+routed top of release 1.0. The tile, its views and its GDS are those of 1.0,
+and the top keeps its outline, ports, pins and pin order, its clock
+distribution and the place of every 1.0 cell. No port and no timing arc is
+added or removed. What moves is the timing of the arcs near the change:
+the ``adc_valid`` port net gains one buffer input, and the clock leaves that
+take the new flops gain a few sinks.
+
+The new logic sits beside the top register block in the north strip, fed
+from the ``adc_valid`` port by a chain of buffers. Its 17 flops are scan flops spliced
+into the top's clk chain from ``scan_in[16]``, which grows from 1,432 to
+1,449 flops; this is now the longest chain, and a load takes 1,449 shift
+cycles. With an odd number of flops, ``scan_out[16]`` now carries the data
+inverted, as ``scan_out[17]`` does. The other chains are unchanged.
+
 Open items
 ----------
 
@@ -586,6 +605,11 @@ integration, each with its figure.
      - the top's earliest register lies 36.1 ps before the tiles' mean at
        SS against a 30 ps share; the 100 ps total holds (69.8 ps)
      - ``signoff-clean-3``
+   * - release 1.1
+     - not signed off: the first run of its ECO stage failed on parasitics,
+       one slew, setup at SS (-13.8 ps) and the frozen list, and the fixed
+       stage has not run again; no 1.1 view is handed off yet
+     - ``stall-eco-1``
    * - SPEF by corner
      - the sign-off extraction has one set of wire resistance and
        capacitance for every corner, so the SS and FF files are the same

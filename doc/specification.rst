@@ -1088,22 +1088,24 @@ of release 1.0, and changes it as follows.
    joined to the existing nets of ``top_reset``, ``adc_valid`` and the top
    registers' boundary registers (``sel_q``, ``we_q``, ``addr_q``). Each
    input joins the buffered copy of its signal that is driven nearest to the
-   read-data flops, except ``adc_valid``, which is joined at its port net.
+   read-data flops, except ``adc_valid``, which is taken at its port by a
+   buffer and carried north by a chain of buffers about 60 um apart.
 2. The sixteen ``top_rdata`` flops keep their 1.0 D-input logic. Since a
    read of 0x03 loaded 0 in release 1.0, the new next state is the old next
-   state OR the term "read at 0x03, not in reset, count bit". One gate per
-   bit joins that term to the old D net, and one address decode serves the
-   sixteen bits. The released registers are DFFHQN cells, so the patch reads
+   state OR the term "read at 0x03, not in reset, count bit". One OR2x2 per
+   bit, placed at its flop, joins that term to the old D net, and one
+   address decode serves the sixteen bits. The released registers are DFFHQN cells, so the patch reads
    the inverted values on their QN nets. The patched synthesis would rebuild the whole
    read multiplexer, which this cut at the old D net leaves in place. The
    equivalence check proves the result against the patched synthesis
    register by register.
 3. The filler cells are taken out, as in the 1.0 ECO stage. New cells start
    at the mean of the pins they connect and are legalized into free sites
-   with every other 1.0 cell locked. The gate that takes ``adc_valid`` starts
-   at that port, so the port net gains a short branch and no long one. The
-   rest serve the read path and the boundary registers, so they land beside
-   the top register block. No 1.0 logic, clock or tap cell moves.
+   with every other 1.0 cell locked. The ``adc_valid`` buffers stand on the
+   straight way from the port to the top registers, so the port net gains
+   one short branch. The rest serve the read path and the boundary
+   registers, so they land beside the top register block. No 1.0 logic,
+   clock or tap cell moves.
 4. Each new flop takes ``clk`` from the leaf net of the nearest 1.0 register
    on the ungated clock, at most four new flops a leaf. The leaves keep their
    drivers, so no tap, trunk or tile clock buffer changes, and the new flops
@@ -1117,8 +1119,10 @@ of release 1.0, and changes it as follows.
    new flops' D and SI pins, the sixteen ``top_rdata`` D pins and the SI pin
    after the splice. The check runs at SS and FF with the flow constraints,
    in which ``scan_en`` is free, so functional and shift paths are both
-   timed. An endpoint under the 10 ps hold margin of the 1.0 ECO stage gets
-   buffers in front of it. That margin stands on top of sign-off's zero,
+   timed, with the released nets' extracted parasitics and an estimate for
+   the new ones. An endpoint under the 10 ps hold margin of the 1.0 ECO
+   stage gets buffers in front of it, unless it has less than 60 ps of
+   setup slack. That margin stands on top of sign-off's zero,
    which already holds the 8 ps hold uncertainty.
 7. Global routing runs incrementally for the new nets. As in the 1.0 ECO
    stage, every signal and clock wire is then taken out and routed again
@@ -1129,8 +1133,8 @@ of release 1.0, and changes it as follows.
 The stage reports the cells and area that it adds. The ECO has its own
 sign-off configuration with the same locked limits, whose ``[frozen]`` table
 starts from the release 1.0 top database and keeps the ports, pins and their
-order, the outline, the clock tree and the placement of every 1.0 cell. Its
-except list names the added cells, the filler cells, and the nets whose
-connections the stage changes (the sixteen D nets, the clock leaves and the
-scan link). Its own targets bound the added cells and area from the patch
+order, the outline, the clock tree, the logic and the placement of every
+1.0 cell. Its except list names the added cells and the registers whose
+logic the ECO changes: the sixteen read-data registers and the flop after
+the scan splice. Its own targets bound the added cells and area from the patch
 netlist, and give setup and hold per mode and corner beside those of 1.0.

@@ -282,6 +282,33 @@ extracted parasitics and propagated clocks, in functional mode.
      - n/a
      - n/a
      - 770 s, passed
+   * - ``signoff-clean-4``
+     - 790bdb6, fresh worktree
+     - ``make signoff`` rebuilding release 1.0: SIGNOFF PASS at both levels, figures equal to ``signoff-clean-3``; scan shift and four-state pass
+     - +10.2
+     - 0
+     - +10.5 (SS), +9.5 (FF)
+     - 0
+     - stock classes only
+     - 431.784 x 257.040 um, 3,173.67 um2 of cells at the top
+   * - ``ci-stall-1``
+     - e283ec4, fresh worktree
+     - the CI lane of release 1.1 alone (patches applied, design, bench, coverage, mutants of the patched top), 3 threads beside other runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22 min 12 s, passed
+   * - ``stall-eco-1``
+     - e283ec4, on the build of ``signoff-clean-4``
+     - release 1.1 ECO stage and ``signoff run`` of its configuration: equiv and rtl pass; parasitics, slew, setup and frozen fail (fixed in d672520, not run again)
+     - -13.8
+     - -17.0
+     - +9.9 (SS), +5.0 (FF)
+     - 0
+     - not run when recorded
+     - 163 cells added, 19.493 um2
 
 Records
 -------
@@ -307,3 +334,5 @@ Records
 - ``signoff_clean_3.rst``: the third one-piece ``make signoff``, in which both levels and every own script pass.
 - ``release_runs_3.rst``: the release runs of release 1.0.
 - ``ci_lanes_4.rst``: CI after the release, its failure on the constraint comments and the pass after the fix.
+- ``signoff_clean_4.rst``: the rebuild of release 1.0 by ``make signoff``, equal to ``signoff-clean-3``.
+- ``stall_eco_1.rst``: the first run of the release 1.1 ECO stage, its sign-off and the four fixes that followed.

@@ -10,7 +10,7 @@ packs the decisions and holds the register ring, twelve MSE monitors and a
 pass-through DAC bus. It is built on ASAP7 for 1.0 GHz and delivers twelve
 symbols per cycle (48 Gb/s raw).
 
-![Routed top, M2 to M7: twelve tiles, the top's M6 and M7 routing over them](runs/pictures/caprx_routed.png)
+![Routed top of release 1.0, M2 to M7: twelve tiles, the top's M6 and M7 routing over them (signoff-clean-4)](runs/pictures/caprx_routed.png)
 
 Sign-off status. The block is signed off and released as 1.0 at commit
 3bb1b44. The one-piece `make signoff` of a clean worktree at that commit
@@ -52,7 +52,7 @@ at commit 42b55de (see the specification, section RTL freeze).
 | DAC bus | exactly 2 cycles | 2 (port rule in every top run) | `ci-function`, caprx_tb dac |
 | ring response | at most 12 ring_clk cycles | 7 worst case by analysis, 6 in simulation | caprx_tb ring |
 | hand-off views | Liberty of both levels at SS and FF agree with flat timing | within 1.35 ps at the tile and 1.22 ps at the top, at SS, TT and FF (`liberty-check`, tolerance 3 ps + 0.5%) | `signoff-clean-3` |
-| CI | about 20 minutes | 770 s from a clean worktree of e788ee1, empty HOME and build folder | `ci-lanes-5` |
+| CI | about 20 minutes | 770 s for the three lanes of 1.0 from a clean worktree of e788ee1, empty HOME and build folder; the 1.1 lane alone 22 min at 3 threads beside other runs; the four lanes together not yet timed | `ci-lanes-5`, `ci-stall-1` |
 
 Sizes. The plan estimated about 26,000 cells for a tile and 14,000 for the
 top's own logic, about 326,000 for the block. The corrected plan in the
@@ -72,6 +72,20 @@ switching, 0.07 leakage), and the block 178.69 mW: 170.74 mW in the twelve
 tiles and 7.95 mW in the top's own cells (3.75 internal, 4.16 switching,
 0.03 leakage), run `signoff-clean-3`. The integration notes give the split
 by level and the Vt counts.
+
+Release 1.1 adds the read-only word `stall_count` (top register 0x03), the
+clk cycles in which the tiles were held, as a functional ECO on the routed
+top of 1.0. It is not signed off yet. Its RTL and bench changes are patches
+in `eco/`, its stage is `flow/caprx/stall_eco.tcl` and its sign-off
+configuration `signoff/caprx_stall.toml`. The first run of the stage
+(`stall-eco-1`) added 163 cells (19.5 um2) and routed clean, and its
+sign-off passed equivalence with the patched RTL but failed on parasitics,
+one slew, setup at SS (-13.8 ps on `top_rdata[12]`) and the frozen
+except list; the stage was fixed and has not run again (see
+`runs/stall_eco_1.rst`). The patched RTL passes the bench, 100% coverage
+and every mutant.
+
+![Release 1.1 ECO: new cells (red) beside the top registers (blue), run stall-eco-1](runs/pictures/caprx_stall_eco.png)
 
 The figures come from the runs recorded in `runs/`; the run names refer to
 its table.
@@ -136,15 +150,17 @@ The test command is
 
     make ci
 
-which runs three lanes side by side with fixed thread counts: the top's
-`signoff run --only lock,design,bench,coverage,mutants` (8 threads), the
-model's self-test, the check that the committed cases are what the model
-writes and the tile's function checks (3 threads), and the tile through
+which runs four lanes side by side with fixed thread counts: the top's
+`signoff run --only lock,design,bench,coverage,mutants` (5 threads), the same
+checks of release 1.1's patched top after `make stall-src` applies the
+patches in `eco/` (5 threads), the model's self-test, the check that the
+committed cases are what the model writes and the tile's function checks (2
+threads), and the tile through
 placement with its floorplan and scan check and `signoff run --early` on the
 placed tile and on the top's netlist, synthesized on views of the placed
 tile (4 threads). `.ci/run` installs what this needs and calls it. From an
 empty build folder and an empty HOME, in a clean worktree of commit
-e788ee1, it passed in 770 s (run `ci-lanes-5`).
+e788ee1, the three lanes of that time passed in 770 s (run `ci-lanes-5`).
 
 `make signoff` rebuilds both levels from a clean checkout: the tile to GDS
 with its setup ECO and its views, then the tile's `signoff run` beside the
@@ -163,6 +179,14 @@ SDC by mode, and Liberty at SS, TT and FF of both levels with a min view
 beside each, the top's written from flat timing of both levels, listed
 with sizes, md5 and commit in `build/handoff/MANIFEST.txt`.
 `doc/integration.rst` is the integration note for the chip.
+
+`make signoff-1.1` builds release 1.1 on a build of release 1.0 (reusing
+its stages): the patched copies of `rtl/` and `tb/`, the patched top's
+synthesis for the equivalence check, the patch netlist, the ECO stage on
+the 1.0 top, its GDS and hand-off, `signoff run signoff/caprx_stall.toml`,
+the 1.1 views and manifest, and the own scripts on the 1.1 files. It writes
+`build/stall_signoff_times.txt` and `build/stall_signoff_summary.txt`. It
+has not yet run in one piece.
 
 Other targets: `make bench`, `make cases`, `make tile-place`, `tile-cts`,
 `tile-route`, `tile-eco`, `tile-views`, `top-place`, `top-route`, `top-eco`,
@@ -191,6 +215,11 @@ open, each with its figure:
 - A read of the RTL against the style rules found long comments, an unused
   constant and four assertions that restate an assignment. The RTL keeps
   them, since it is frozen (specification, section RTL freeze).
-- The layout picture above shows the routed top of `top-route-3`, before
-  the ECO stage's 168 buffers; it was not drawn again from the release
-  build.
+- Release 1.1 is not signed off. The fixed ECO stage still has to run
+  through `make signoff-1.1` on a fresh `make signoff` build, with the
+  views, hand-off and own scripts of 1.1 and its `--release` run. A GDS
+  carries the date of its writing, so the tile's GDS of a rebuild matches
+  release 1.0's in size but not in md5; within one build, 1.1 merges the
+  very file that 1.0 uses.
+- The CI lane of release 1.1 took 22 min alone at 3 threads beside other
+  runs (`ci-stall-1`); the four lanes together have not been timed.
