@@ -302,7 +302,7 @@ extracted parasitics and propagated clocks, in functional mode.
      - 22 min 12 s, passed
    * - ``stall-eco-1``
      - e283ec4, on the build of ``signoff-clean-4``
-     - release 1.1 ECO stage and ``signoff run`` of its configuration: equiv and rtl pass; parasitics, slew, setup and frozen fail (fixed in d672520, not run again)
+     - release 1.1 ECO stage and ``signoff run`` of its configuration: equiv, rtl, gatesim, LVS and routing pass, and the scan shift of 1.1 (chain 16 at 1,449); parasitics, slew, setup and frozen fail (fixed in d672520)
      - -13.8
      - -17.0
      - +9.9 (SS), +5.0 (FF)

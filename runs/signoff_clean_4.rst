@@ -21,9 +21,14 @@ Verdicts
    scan-shift: exit 0
    four-state: exit 0
    four-state-gates: exit 0
+   measure: exit 0
 
-``measure`` and ``liberty-check`` were still running when this record was
-written; their results are not part of it.
+``measure`` gave the figures of ``signoff-clean-3``: flat timing func setup
++5.2 ps at SS and +206.8 ps at FF, hold +24.5 ps at SS and +6.3 ps at FF;
+shift setup +884.9 and +942.7 ps, hold +23.1 and +9.3 ps; skew through the
+hierarchy 69.8 ps at SS and 41.7 ps at FF; drop summed per rail 1.902% (VDD) and 2.035% (VSS).
+``liberty-check``, the last stage, was still running when this record was
+written; its result is not part of it.
 
 Stage times
 -----------
@@ -52,6 +57,9 @@ Stage times
    * - scan shift, four-state on RTL and on the final netlists
      - 01:23:31
      - 12
+   * - measure (SLVT, floorplan, drop per rail, skew, flat timing)
+     - 01:48:57
+     - 25
 
 Figures against signoff-clean-3
 -------------------------------

@@ -49,7 +49,9 @@ Sign-off
 
 Passed: lock, size, structure, corners, placement, crossings, design, grid,
 equiv (the ECO'd netlist against the patched synthesis, register by
-register), clocks, constrained, exceptions, sdc and macros. Failed:
+register), rtl (against the patched RTL), clocks, constrained, exceptions,
+sdc, macros, lvs, routing, coverage, bench and gatesim (every run on the
+patched synthesis and on the ECO'd netlist, 24 of 24). Failed:
 
 .. code-block:: text
 
@@ -63,8 +65,14 @@ register), clocks, constrained, exceptions, sdc and macros. Failed:
            fail logic: 17 changes: u_prbs.state[10] (its logic differs from u_top_registers.u_stall_counter.count[6]$_SDFFE_PP0P_.QN on), u_top_registers.top_rdata[0] ...
            fail listed: 1 frozen.except names that match no change: FILLER*
 
-The checks that were still running when this record was written (gatesim,
-rtl, routing, power, drop, DRC, LVS, goals, record) are not part of it.
+The checks that were still running when this record was written (power,
+drop, DRC, mutants, goals, record) are not part of it.
+
+Own scripts on the 1.1 files of this run: the scan shift simulation of the
+top passes, with chain 16 at 1,449 flops (1,432 in 1.0), now inverting,
+and the other 18 chains as in 1.0; four-state passes on the patched RTL and
+on the ECO'd netlist. Measure, views and ``liberty-check`` were not run on
+1.1.
 
 Diagnosis and fixes (commit d672520)
 ------------------------------------
