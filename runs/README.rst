@@ -307,7 +307,7 @@ extracted parasitics and propagated clocks, in functional mode.
      - -17.0
      - +9.9 (SS), +5.0 (FF)
      - 0
-     - not run when recorded
+     - stock classes only
      - 163 cells added, 19.493 um2
 
 Records

@@ -65,8 +65,24 @@ patched synthesis and on the ECO'd netlist, 24 of 24). Failed:
            fail logic: 17 changes: u_prbs.state[10] (its logic differs from u_top_registers.u_stall_counter.count[6]$_SDFFE_PP0P_.QN on), u_top_registers.top_rdata[0] ...
            fail listed: 1 frozen.except names that match no change: FILLER*
 
-The checks that were still running when this record was written (power,
-drop, DRC, mutants, goals, record) are not part of it.
+Later in the same run DRC passed (nothing beyond the 16 stock classes),
+mutants passed (30 of 30, 20 of 20) and goals passed, and these failed:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 600 s
+           error run: the parasitics do not fit the layout (net u_top_registers.u_stall_counter.count\[0\]$_SDFFE_PN0P_ not found)
+   ERROR ir           (the same)
+   FAIL  levels       0 of 1 items passed
+           fail caprx_tile: no run of its own has judged this GDS
+   ERROR record       runs/signoff.csv has no row for caprx_stall: run once with --record, and commit it
+   SIGNOFF FAIL caprx_stall (not signed off): 23 passed; failed: frozen, power, ir, parasitics, slack, electrical, levels, record
+
+Power and drop fail on the same flop names as the parasitics. ``levels``
+wants the tile's own sign-off run in the same build folder, which this
+development build lacked; ``make signoff-1.1`` runs on the build of
+``make signoff``, which holds it. ``record`` needs the first recorded 1.1
+run.
 
 Own scripts on the 1.1 files of this run: the scan shift simulation of the
 top passes, with chain 16 at 1,449 flops (1,432 in 1.0), now inverting,
