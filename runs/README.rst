@@ -284,7 +284,7 @@ extracted parasitics and propagated clocks, in functional mode.
      - 770 s, passed
    * - ``signoff-clean-4``
      - 790bdb6, fresh worktree
-     - ``make signoff`` rebuilding release 1.0: SIGNOFF PASS at both levels, figures equal to ``signoff-clean-3``; scan shift and four-state pass
+     - ``make signoff`` rebuilding release 1.0 (5 h 43 min): SIGNOFF PASS at both levels and every own script passes, figures equal to ``signoff-clean-3``
      - +10.2
      - 0
      - +10.5 (SS), +9.5 (FF)

@@ -22,13 +22,16 @@ Verdicts
    four-state: exit 0
    four-state-gates: exit 0
    measure: exit 0
+   liberty-check: exit 0
 
 ``measure`` gave the figures of ``signoff-clean-3``: flat timing func setup
 +5.2 ps at SS and +206.8 ps at FF, hold +24.5 ps at SS and +6.3 ps at FF;
 shift setup +884.9 and +942.7 ps, hold +23.1 and +9.3 ps; skew through the
 hierarchy 69.8 ps at SS and 41.7 ps at FF; drop summed per rail 1.902% (VDD) and 2.035% (VSS).
-``liberty-check``, the last stage, was still running when this record was
-written; its result is not part of it.
+``liberty-check`` passed too: every view of both levels agrees with flat
+timing at SS, TT and FF (500 arcs on 128 ports at the tile, 3,272 arcs on
+817 ports at the top). The run ended at 02:14:33 UTC, 5 h 43 min after it
+started, with every line of the summary at exit 0.
 
 Stage times
 -----------
@@ -60,6 +63,9 @@ Stage times
    * - measure (SLVT, floorplan, drop per rail, skew, flat timing)
      - 01:48:57
      - 25
+   * - liberty-check
+     - 02:14:33
+     - 26
 
 Figures against signoff-clean-3
 -------------------------------
