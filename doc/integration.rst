@@ -606,10 +606,9 @@ integration, each with its figure.
        SS against a 30 ps share; the 100 ps total holds (69.8 ps)
      - ``signoff-clean-3``
    * - release 1.1
-     - not signed off: the first run of its ECO stage failed on parasitics,
-       one slew, setup at SS (-13.8 ps) and the frozen list, and the fixed
-       stage has not run again; no 1.1 view is handed off yet
-     - ``stall-eco-1``
+     - not signed off: the second run of its ECO stage misses setup at SS
+       on two read-data bits (-14.7 ps), and no 1.1 view is handed off yet
+     - ``stall-eco-2``
    * - SPEF by corner
      - the sign-off extraction has one set of wire resistance and
        capacitance for every corner, so the SS and FF files are the same

@@ -309,6 +309,15 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - stock classes only
      - 163 cells added, 19.493 um2
+   * - ``stall-eco-2``
+     - eed9b90, on the build of ``signoff-clean-4``
+     - release 1.1 ECO stage as fixed, and its ``signoff run``: parasitics, slew, power and drop now pass; setup misses on two read-data bits at SS, and the frozen list named the spliced flop in a form that matched nothing
+     - -14.7
+     - -26.2
+     - +11.7 (SS), +9.4 (FF)
+     - 0
+     - not run when recorded
+     - 165 cells added, 19.770 um2
 
 Records
 -------
@@ -336,3 +345,4 @@ Records
 - ``ci_lanes_4.rst``: CI after the release, its failure on the constraint comments and the pass after the fix.
 - ``signoff_clean_4.rst``: the rebuild of release 1.0 by ``make signoff``, equal to ``signoff-clean-3``.
 - ``stall_eco_1.rst``: the first run of the release 1.1 ECO stage, its sign-off and the four fixes that followed.
+- ``stall_eco_2.rst``: the second run of the release 1.1 ECO stage, the setup miss that the cut at the read-data D nets leaves, and the ways left for it.

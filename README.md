@@ -81,8 +81,10 @@ configuration `signoff/caprx_stall.toml`. The first run of the stage
 (`stall-eco-1`) added 163 cells (19.5 um2) and routed clean, and its
 sign-off passed equivalence with the patched RTL but failed on parasitics,
 one slew, setup at SS (-13.8 ps on `top_rdata[12]`) and the frozen
-except list; the stage was fixed and has not run again (see
-`runs/stall_eco_1.rst`). The patched RTL passes the bench, 100% coverage
+except list. The fixed stage (`stall-eco-2`) passes parasitics, slew,
+power and drop, and misses setup at SS on two read-data bits (-14.7 and
+-11.5 ps), where the released read multiplexer leaves no room for the join
+gate (see `runs/stall_eco_1.rst` and `runs/stall_eco_2.rst`). The patched RTL passes the bench, 100% coverage
 and every mutant.
 
 ![Release 1.1 ECO: new cells (red) beside the top registers (blue), run stall-eco-1](runs/pictures/caprx_stall_eco.png)
@@ -215,8 +217,9 @@ open, each with its figure:
 - A read of the RTL against the style rules found long comments, an unused
   constant and four assertions that restate an assignment. The RTL keeps
   them, since it is frozen (specification, section RTL freeze).
-- Release 1.1 is not signed off. The fixed ECO stage still has to run
-  through `make signoff-1.1` on a fresh `make signoff` build, with the
+- Release 1.1 is not signed off. Setup at SS misses on `top_rdata[12]`
+  and `top_rdata[3]` (-14.7 and -11.5 ps, `stall-eco-2`), and the stage
+  then has to run through `make signoff-1.1` on a fresh `make signoff` build, with the
   views, hand-off and own scripts of 1.1 and its `--release` run. A GDS
   carries the date of its writing, so the tile's GDS of a rebuild matches
   release 1.0's in size but not in md5; within one build, 1.1 merges the
