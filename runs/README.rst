@@ -316,7 +316,7 @@ extracted parasitics and propagated clocks, in functional mode.
      - -26.2
      - +11.7 (SS), +9.4 (FF)
      - 0
-     - not run when recorded
+     - stock classes only
      - 165 cells added, 19.770 um2
 
 Records

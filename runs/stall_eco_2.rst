@@ -32,8 +32,22 @@ LVS, routing and gatesim (24 of 24). Two checks fail:
            fail logic: 1 changes: u_prbs.state[7] (its logic differs from u_top_registers.u_stall_counter.count[1]$_SDFFE_PP0P_.QN on)
            fail listed: 1 frozen.except names that match no change: u_prbs.state?7?
 
-DRC, mutants, goals, levels and record had not finished when this record
-was written.
+The rest of the run: DRC passes (nothing beyond the 16 stock classes),
+mutants pass (30 of 30, 20 of 20) and the ECO's goals pass (165 cells added,
+none removed, moved or resized, 19.77 um2 added). ``levels`` fails because
+the development build holds no sign-off run of the tile, and ``record``
+because ``runs/signoff.csv`` has no row for the ECO yet:
+
+.. code-block:: text
+
+   SIGNOFF FAIL caprx_stall (not signed off): 26 passed; failed: frozen, slack, levels, record; not applicable: lock, antenna, rebuilt, faults
+
+Other figures of the run: the top's static drop 1.50%, port skew 25.6 ps,
+and the worst clock pin slew 54.8 ps at TT (35.4 ps in 1.0; the limit is
+60 ps). That slew rose on the clock leaves that took the new flops, and it
+is the next thing to read when the stage runs again. Power came out at
+8.00 mW with no tile run to count, so it is not comparable with 1.0's
+block figure.
 
 Diagnosis
 ---------
@@ -82,6 +96,10 @@ Worst slack in ps over every path group, from sign-off.
      -
      - 163, 19.493 um2
      - 165, 19.770 um2
+   * - worst clock pin slew at TT
+     - 35.4 ps
+     - not read
+     - 54.8 ps
 
 Not run on 1.1: flat timing, skew through the hierarchy, drop per rail
 summed with the tile, SLVT share, floorplan, views, ``liberty-check``, the
