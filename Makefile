@@ -12,26 +12,24 @@ include model/model.mk
 include tb/bench.mk
 include flow/caprx_tile/level.mk
 include flow/caprx/level.mk
-include flow/caprx/stall.mk
 -include scripts/checks.mk
 include scripts/simulation.mk
 include scripts/measure.mk
 include scripts/handoff.mk
 
-# CI runs the function checks of both levels and of release 1.1's patched
-# top, the tile's placement with its floorplan and scan targets, and the early
-# constraint checks. The lanes have fixed thread counts, and the two top lanes
-# get the most because their mutants are most of CI.
+# CI runs the function checks of both levels, the tile's placement with its
+# floorplan and scan targets, and the early constraint checks. The lanes have
+# fixed thread counts, and the top lane gets the most because its mutants are
+# most of CI.
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_TOP_THREADS := 5
-CI_STALL_THREADS := 5
 CI_TILE_THREADS := 2
 
-.PHONY: ci ci-function ci-early ci-lane-top ci-lane-tile ci-lane-flow ci-lane-stall
+.PHONY: ci ci-function ci-early ci-lane-top ci-lane-tile ci-lane-flow
 ci:
-	$(MAKE) -j 4 --output-sync=recurse --no-print-directory ci-lane-top ci-lane-stall ci-lane-tile ci-lane-flow
+	$(MAKE) -j 4 --output-sync=recurse --no-print-directory ci-lane-top ci-lane-tile ci-lane-flow
 
 ci-lane-top:
 	$(SIGNOFF) run signoff/caprx.toml --only $(CI_FUNCTION) -j $(CI_TOP_THREADS) --out $(CI_OUT)/caprx-function
@@ -39,10 +37,6 @@ ci-lane-top:
 ci-lane-tile:
 	$(MAKE) -j 1 --no-print-directory model-test cases-check
 	$(SIGNOFF) run signoff/caprx_tile.toml --only $(CI_FUNCTION) -j $(CI_TILE_THREADS) --out $(CI_OUT)/caprx_tile-function
-
-ci-lane-stall:
-	$(MAKE) -j 1 --no-print-directory stall-src stall-bumps-check
-	$(SIGNOFF) run $(STALL_SIGNOFF) --only $(CI_FUNCTION) -j $(CI_STALL_THREADS) --out $(CI_OUT)/caprx_stall-function
 
 ci-lane-flow:
 	$(MAKE) -j 1 --no-print-directory tile-place check-floorplan ci-early

@@ -383,7 +383,7 @@ Register ring and DAC bus
 
 The ring carries 4-byte request frames on ``ring_clk`` and answers each
 with a 4-byte response. The node takes one request at a time, and the
-response starts at most 12 ``ring_clk`` cycles after the last request byte
+response starts at most 12 ``ring_clk`` cycles after the fourth byte of the request frame
 at the nominal clocks. For example, a write of 0x0042 to the ``control``
 register of tile 5 (``decision`` at 1, ``step`` 4) is sent as 0x85, 0x30,
 0x00, 0x42 and answered with 0xC5, 0x30, 0x00, 0x42 (status 0).

@@ -72,7 +72,7 @@ Top ports
      - in
      - 1
      -
-     - ring clock, 250 MHz, asynchronous to ``clk``, east edge
+     - ring clock, at most 250 MHz, asynchronous to ``clk``, east edge
    * - ``ring_rst_n``
      - in
      - 1
@@ -388,7 +388,9 @@ Top registers are ring target 12.
      - number of windows completed since reset, modulo 2^16, from the snapshot
 
 A read of an address of target 12 that is not listed returns 0, and writes
-to it and to the read-only ``mse_*`` words have no effect. A write of 0 to
+to it and to the read-only ``mse_*`` words have no effect. A write of
+``prbs_control`` at the edge at which ``arm`` would clear sets ``arm`` to the
+written bit, and the generator still takes its step at that edge. A write of 0 to
 ``prbs_state`` stops the generator at 0 until a nonzero state is written. A write to ``mse_window`` restarts every monitor's window, so the
 next completed sum covers a whole window of the new length. Reading
 ``mse_high`` and ``mse_count`` without a read of ``mse_low`` before them
@@ -459,8 +461,10 @@ Register ring
 
 The ring runs on ``ring_clk``. A request frame is a run of cycles with
 ``ring_in_frame`` at 1. Its first four bytes are used and any more are
-ignored. A run shorter than four bytes is discarded with no response. Frames
-are separated by at least one cycle with ``ring_in_frame`` at 0.
+ignored. A run shorter than four bytes is discarded with no response. A run
+that begins while the node ignores ``ring_in`` is ignored as a whole, even
+where it lasts beyond the release. Frames are separated by at least one cycle
+with ``ring_in_frame`` at 0.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +485,8 @@ are separated by at least one cycle with ``ring_in_frame`` at 0.
      - ``wdata[7:0]``
      - read data [7:0], or ``wdata[7:0]``, or 0
 
-Targets 0 to 11 are the tiles (t = 3 x lane + band), 12 the top registers, and
-15 writes every tile at once. Targets 13 and 14, and a read of target 15, are
+Bits [6:4] of request byte 0 are ignored. Targets 0 to 11 are the tiles
+(t = 3 x lane + band), 12 the top registers, and 15 writes every tile at once. Targets 13 and 14, and a read of target 15, are
 answered with status 2 and perform nothing.
 
 .. list-table::
@@ -509,16 +513,24 @@ therefore waits for each response before it sends the next frame.
 ``ring_in_data`` outside frames is ignored.
 
 The response follows the request after a bounded time. For a tile or top
-access it is at most 12 ring_clk cycles from the last request byte to the
-first response byte at the nominal clocks. For status 1 and 2 it starts in
-the second cycle after the last request byte.
+access it is at most 12 ring_clk cycles from the fourth byte of the request
+frame to the first response byte at the nominal clocks. For status 1 and 2 it
+starts in the second cycle after the fourth byte. A response can therefore
+start while a longer request frame is still arriving.
 
 Resets at the ring. While ``ring_rst_n`` is asserted, or its synchronized
 release has not yet reached the node, the node ignores ``ring_in`` and holds
-``ring_out_frame`` and ``ring_out_data`` at 0. While ``rst_n`` is asserted,
-and until its release has reached the ring side, every request is answered
-with status 1, whatever its target. A request that is in flight when
-``rst_n`` is asserted is answered with status 3. A write's response echoes
+``ring_out_frame`` and ``ring_out_data`` at 0. The node samples
+``ring_rst_n`` with a two-flop synchronizer and takes ``ring_in`` again from
+the second ring_clk edge that samples it high, so a frame whose first byte is
+sampled at that edge or later is taken. While ``rst_n`` is asserted, and
+until its release has reached the ring side, every request is answered with
+status 1, whatever its target. A request that is in flight when ``rst_n`` is
+asserted is answered with status 3. The ring side samples ``rst_n`` with a
+two-flop synchronizer of its own. A request whose fourth byte is sampled at
+ring_clk edge E gets status 1 if ``rst_n`` was low at edge E-1, and a
+request waiting for the clk side gets status 3 if its acknowledge has not
+arrived by the second ring_clk edge that samples ``rst_n`` low. A write's response echoes
 its data whatever the status.
 
 Scan

@@ -285,8 +285,8 @@ The generator is a PRBS-15 with the polynomial x^15 + x^14 + 1. Its state s
 steps by new = s[14] xor s[13], s = {s[13:0], new}, and four steps are taken
 each cycle. The four new bits b0 (first) to b3 form the symbol {b0, b1, b2,
 b3}, which loads the ``ref_sym`` register that drives all twelve tiles. Reset
-loads the state 0x0001 and ``ref_sym`` 0. While ``enable`` is 0 the state and
-``ref_sym`` hold.
+loads the state 0x0001 and ``ref_sym`` 0. While ``enable`` is 0 the state
+holds, and ``ref_sym`` holds unless ``arm`` is 1.
 
 The ``arm`` bit starts the generator with the traffic. While ``arm`` and
 ``enable`` are 1 the generator holds, and at the first edge at which the
@@ -432,7 +432,12 @@ Top
 - Each MSE monitor counts the errors of its tile that have ``err_valid`` at 1.
   The window starts at reset and at every write to ``mse_window``, and each
   completed window of exactly 2^N valid errors updates the result and the
-  window count.
+  window count. A monitor registers its tile's error, registers
+  err_i^2 + err_q^2 at the next edge and adds it to the sum at the edge
+  after, where a completed window also loads the result and the count. A
+  write to ``mse_window`` restarts the windows at the edge after the one at
+  which it acts, and the energy that a monitor holds in that cycle counts in
+  neither window.
 
 Floorplan and clocking
 ----------------------

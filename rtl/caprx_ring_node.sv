@@ -3,7 +3,8 @@
 // (status 1 while the clk side is in reset, status 2 for a missing target) or
 // hands the request to the bridge and waits for its acknowledge. A request in
 // flight when the clk side enters reset is answered with status 3. The node
-// takes one request at a time and ignores any frame that starts while it is busy.
+// takes one request at a time and ignores as a whole any frame that starts
+// while it is busy or while it is held in reset.
 module caprx_ring_node
   import caprx_pkg::*;
 (
@@ -95,18 +96,24 @@ module caprx_ring_node
     endcase
   end
 
+  // Frame start
+  // frame_prev_q follows ring_in_frame through the reset too, so that a run of
+  // ring_in_frame that began while the node was held shows no start when the
+  // node leaves reset, and is ignored as a whole.
+  always_ff @(posedge ring_clk) begin
+    frame_prev_q <= ring_in_frame;
+  end
+
   // Request collection and state
   always_ff @(posedge ring_clk) begin
     if (reset) begin
       state_q <= IDLE;
-      frame_prev_q <= 1'b0;
       byte_count_q <= '0;
       write_q <= 1'b0;
       target_q <= '0;
       addr_q <= '0;
       wdata_q <= '0;
     end else begin
-      frame_prev_q <= ring_in_frame;
       case (state_q)
         IDLE: begin
           if (frame_start) begin

@@ -56,8 +56,8 @@ for { set chain 0 } { $chain < 18 } { incr chain } {
 }
 set clk_scan_in [get_ports [lmap chain $clk_chains { format {scan_in[%d]} $chain }]]
 set clk_scan_out [get_ports [lmap chain $clk_chains { format {scan_out[%d]} $chain }]]
-set_input_delay {*}$clk_outside -max 500 [concat [get_ports scan_en] $clk_scan_in]
-set_input_delay {*}$clk_outside -min 0 [concat [get_ports scan_en] $clk_scan_in]
+set_input_delay {*}$clk_outside -max 500 $clk_scan_in
+set_input_delay {*}$clk_outside -min 0 $clk_scan_in
 set_output_delay {*}$clk_outside -max 200 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 set_input_delay {*}$ring_outside -max 500 [get_ports {scan_in[18]}]

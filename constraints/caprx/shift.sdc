@@ -10,8 +10,8 @@ set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Shift
-# scan_en is 1 for the whole shift, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its turns into and out of capture are timed at
+# every scan flop and clock gate, and the functional paths at the shift clocks too.
 
 # The tester holds both resets inactive while it shifts, so the reset synchronizers carry no transition.
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]

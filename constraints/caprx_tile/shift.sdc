@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode: every scan flop takes SI, and every clock gate is held open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode
+# scan_en is left free, so that its turns into and out of capture are timed at
+# every scan flop and clock gate, and the functional paths at the shift clock too.
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -31,6 +32,11 @@ set_input_delay {*}$outside -min 0 [get_ports pipe_en]
 # Chain inputs
 set_input_delay {*}$outside -max 600 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+
+# Scan enable
+# The top's 2.0 ns shift budget and up to 0.5 ns of the top's scan_en tree
+set_input_delay {*}$outside -max 2500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Outputs are at the pin within 400 ps of the mean clock (-max 10000 - 400)
 # and hold for 70 ps after it (-min -70), which is what the scan hop to the next tile needs.
