@@ -56,15 +56,25 @@ ci-early: tile-place
 	$(SIGNOFF) run signoff/caprx.toml --early $(CI_TOP_WORK)/results/asap7/caprx/base/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/caprx-early
 
 # Full rebuild and sign-off. Once both levels are built, every check runs even
-# if an earlier one failed, and the summary lists each result.
+# if an earlier one failed, and the summary lists each result. The top's
+# sign-off, its views and the simulations run side by side once the top is
+# built; the drop sum of measure reads both levels' sign-off runs, so measure
+# follows the top's.
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 SIGNOFF_TILE_THREADS := 4
 SIGNOFF_TOP_THREADS := 8
-OWN_CHECKS := scan-shift four-state four-state-gates measure liberty-check
+SIGNOFF_VIEW_THREADS := 3
 signoff_stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
 
-.PHONY: signoff handoff signoff-lane-tile signoff-lane-top
+# $(1) own check, $(2) make arguments
+define signoff_own_check
+	-$(MAKE) -k --no-print-directory $(2) $(1) > $(BUILD)/own_$(1).log 2>&1; \
+		echo "$(1): exit $$?" >> $(SIGNOFF_SUMMARY)
+	@$(call signoff_stamp,$(1) done)
+endef
+
+.PHONY: signoff handoff signoff-lane-tile signoff-lane-top signoff-top-run signoff-lane-views signoff-lane-simulations
 handoff: tile-handoff top-handoff top-views handoff-manifest
 
 signoff:
@@ -74,14 +84,6 @@ signoff:
 	$(MAKE) --no-print-directory tile-handoff
 	@$(call signoff_stamp,tile built)
 	$(MAKE) -j 2 --no-print-directory signoff-lane-tile signoff-lane-top
-	-$(MAKE) --no-print-directory top-views handoff-manifest > $(BUILD)/handoff.log 2>&1; \
-		echo "handoff: exit $$?" >> $(SIGNOFF_SUMMARY)
-	@$(call signoff_stamp,hand-off views and manifest done)
-	@for check in $(OWN_CHECKS); do \
-		$(MAKE) -k --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
-		echo "$$check: exit $$?" >> $(SIGNOFF_SUMMARY); \
-		$(call signoff_stamp,$$check done); \
-	done
 	@cat $(SIGNOFF_TIMES) $(SIGNOFF_SUMMARY)
 	@! grep -q -v -E "exit 0$$|exit 0 SIGNOFF PASS " $(SIGNOFF_SUMMARY)
 
@@ -93,9 +95,24 @@ signoff-lane-tile:
 signoff-lane-top:
 	$(MAKE) --no-print-directory top-handoff
 	@$(call signoff_stamp,top built)
+	$(MAKE) -j 3 --no-print-directory signoff-top-run signoff-lane-views signoff-lane-simulations
+
+signoff-top-run:
 	@$(SIGNOFF) run signoff/caprx.toml -j $(SIGNOFF_TOP_THREADS) > $(BUILD)/signoff_caprx.log 2>&1; \
 		echo "caprx: exit $$? $$(tail -n 1 $(BUILD)/signoff_caprx.log)" >> $(SIGNOFF_SUMMARY)
 	@$(call signoff_stamp,caprx sign-off done)
+	$(call signoff_own_check,measure,MEASURE_THREADS=$(SIGNOFF_TOP_THREADS))
+
+signoff-lane-views:
+	-$(MAKE) --no-print-directory HANDOFF_THREADS=$(SIGNOFF_VIEW_THREADS) top-views handoff-manifest > $(BUILD)/handoff.log 2>&1; \
+		echo "handoff: exit $$?" >> $(SIGNOFF_SUMMARY)
+	@$(call signoff_stamp,hand-off views and manifest done)
+	$(call signoff_own_check,liberty-check,HANDOFF_THREADS=$(SIGNOFF_VIEW_THREADS))
+
+signoff-lane-simulations:
+	$(call signoff_own_check,scan-shift,THREADS=$(SIGNOFF_VIEW_THREADS))
+	$(call signoff_own_check,four-state,THREADS=$(SIGNOFF_VIEW_THREADS))
+	$(call signoff_own_check,four-state-gates,THREADS=$(SIGNOFF_VIEW_THREADS))
 
 # Cells, flops and area per RTL unit of both levels, and the placed counts
 # (Almandine-CAPRX specification, Cell counts)
