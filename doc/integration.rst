@@ -269,7 +269,11 @@ valid at its pin.
      - ``ring_clk``
      -
      - 1.8 ns
-   * - ``scan_en``, ``scan_in[17:0]``
+   * - ``scan_en``
+     - ``clk``
+     - held at 0 (functional), 2.0 ns (shift)
+     -
+   * - ``scan_in[17:0]``
      - ``clk``
      - 500 ps (functional), 2.0 ns (shift)
      -
@@ -375,8 +379,11 @@ stage of each synchronizer.
 
 The longest chain sets a load of 1,433 shift cycles, 14.3 us at 100 MHz.
 The shift simulation of every chain passed on the final netlists
-(``top-route-1``). In functional mode ``scan_en`` is held at 0 and timed as
-an input within 500 ps of the mean clock, and in shift within 2.0 ns.
+(``top-route-1``). In functional mode ``scan_en`` is held at 0 and has no budget. In shift
+mode it is timed as an input within 2.0 ns of the mean clock, at both levels,
+to the scan enable of every scan flop and the test enable of every clock
+gate, so that its turns into and out of capture at the shift clocks are
+checked for setup and hold.
 
 Register ring and DAC bus
 -------------------------

@@ -208,7 +208,8 @@ output leaves from a register.
      - chain outputs, north edge (tied low in the RTL, driven after scan insertion)
 
 The tile's budgets follow from the top's: ``pipe_en`` arrives 0.45 ns after
-the mean clock, every other input 0.60 ns after it, and every output must be
+the mean clock, ``scan_en`` 2.5 ns after it in shift mode, every other input
+0.60 ns after it, and every output must be
 stable within 0.40 ns of the mean clock and must not change earlier than
 0.07 ns after it. The specification derives them.
 

@@ -472,9 +472,13 @@ cells are placed by the flow's own script.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 42b55de, the last change to ``rtl/``. A later
-change needs a reason from a report, a review or a failing test, and its
-commit and run record give that reason. The first routed runs of both levels
+The RTL was frozen at commit 42b55de. A later change needs a reason from a
+report, a review or a failing test, and its commit and run record give that
+reason. One such change followed release 1.0: the ring node's frame-start
+register follows ``ring_in_frame`` through the ring reset, so that a frame
+that began while the node was held is ignored as a whole (see the interface
+description, Register ring). It changes the top alone, which was laid out
+again for release 1.0.1. The tile's RTL is unchanged. The first routed runs of both levels
 (``tile-route-1``, ``tile-eco-1`` and ``top-route-1`` in the run records)
 called for no RTL change: the tile's setup miss closed by an ECO, and the
 top's misses lie in its clock tree, grid and hold repair.
@@ -994,7 +998,10 @@ the registers that it finally clocks.
 
 Scan shift uses the same tree at 10 ns. Its hold checks between top and tile
 registers see the same skew as in func mode, and the hold repair of the flow
-covers both modes.
+covers both modes. The shift mode leaves ``scan_en`` free, so sign-off times
+it from the port to the scan enable of every scan flop and the test enable of
+every clock gate, which covers its turns into and out of capture at the
+shift clocks. The functional mode holds it at 0.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -1004,7 +1011,9 @@ climbs at most 260 um, so the tile is given 0.45 ns after the mean clock for
 it, which leaves about 0.40 ns inside the tile for the fan-out to its clock
 gates after 30 ps of uncertainty and the gate's setup. Other inputs come from
 top registers whose wires are shorter or buffered in the channels; they are
-given 0.60 ns. Tile outputs must be at their pins within 0.40 ns of the mean
+given 0.60 ns, except ``scan_en`` in shift mode, which gets the top's 2.0 ns
+and 0.5 ns for the top's ``scan_en`` tree, 2.5 ns in all. Tile outputs must
+be at their pins within 0.40 ns of the mean
 clock, leaving 0.60 ns minus uncertainty for the top's wire to its next
 register. They must not change earlier than 0.07 ns after the mean clock, so
 that a tile is hold-safe on its own and a scan hop from one tile to the next
