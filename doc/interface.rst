@@ -523,7 +523,7 @@ Resets at the ring. While ``ring_rst_n`` is asserted, or its synchronized
 release has not yet reached the node, the node ignores ``ring_in`` and holds
 ``ring_out_frame`` and ``ring_out_data`` at 0. The node samples
 ``ring_rst_n`` with a two-flop synchronizer and takes ``ring_in`` again from
-the second ring_clk edge that samples it high, so a frame whose first byte is
+the third ring_clk edge that samples it high, so a frame whose first byte is
 sampled at that edge or later is taken. While ``rst_n`` is asserted, and
 until its release has reached the ring side, every request is answered with
 status 1, whatever its target. A request that is in flight when ``rst_n`` is

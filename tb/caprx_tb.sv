@@ -662,7 +662,7 @@ module caprx_tb;
     if (!case_loaded)
       return;
     replay_cycles = stim_count < 320 ? stim_count : 320;
-    watchdog_cycles = 2 * stim_count + 4 * replay_cycles + 400 * config_count + 30000;
+    watchdog_cycles = 2 * stim_count + 4 * replay_cycles + 400 * config_count + 50000;
     power_up();
     configure();
 
@@ -756,6 +756,8 @@ module caprx_tb;
     hold_reset(1'b1, 1'b0, MIN_RESET_CYCLES);
     repeat (12) @(posedge ring_clk);
     held_reference_window();
+
+    held_frame_sweep();
   endtask
 
   // With only the first filter taps set and every sample at 5, each tile's
@@ -823,6 +825,130 @@ module caprx_tb;
     expect_reg(4'(TOP_TARGET), 8'h01, 16'(load), "prbs_state held with enable at 0");
     $display("held reference %h: first window of %0d errors summed to %0d in every tile", held, WINDOW,
              expected_sum);
+  endtask
+
+  // ring_rst_n released inside a long frame that began while the node was
+  // held, so that the node comes back at each byte of it, at the idle cycle
+  // after it and at the first byte of the next frame. A frame already running
+  // when the node comes back is ignored as a whole, and one whose first byte
+  // is sampled at that edge or later is taken. The long frame repeats a
+  // ref_delay write with a new value in each copy, and one copy starts where
+  // the node comes back, so a pick-up there writes and one elsewhere reads.
+  localparam int HELD_FRAME_BYTES = 32;
+  localparam int HELD_FRAME_LEAD = 5;
+
+  task automatic held_frame_sweep();
+    logic [15:0] delay [TILES];
+    int ignored = 0;
+    int taken = 0;
+
+    for (int t = 0; t < TILES; t++)
+      read_reg(4'(t), 8'h31, delay[t]);
+
+    for (int position = 0; position <= HELD_FRAME_BYTES + 1; position++) begin
+      int tile;
+      int other;
+      logic [7:0] frame_bytes [$];
+      logic [15:0] first_value;
+      logic [31:0] next_request;
+      logic [15:0] next_value;
+      logic [15:0] expected;
+      int first_edge;
+      int frame_fourth;
+      bit answered;
+      logic [1:0] status;
+      logic [15:0] rdata;
+      logic [15:0] data;
+      realtime first_time;
+      int end_clk;
+      string what;
+
+      tile = position % TILES;
+      other = (tile + 1 + position % (TILES - 1)) % TILES;
+      what = $sformatf("%0d-byte frame, node back from ring reset at byte %0d", HELD_FRAME_BYTES, position);
+
+      // Copies aligned on the byte where the node comes back. The bias keeps
+      // phase positive for bytes before that one.
+      frame_bytes.delete();
+      for (int i = 0; i < HELD_FRAME_BYTES; i++) begin
+        int phase;
+        logic [15:0] value;
+        phase = i - position + 4 * (HELD_FRAME_BYTES / 4 + 1);
+        value = (delay[tile] + 16'(1 + phase / 4)) % 16'd32;
+        if (i == 0)
+          first_value = value;
+        case (phase % 4)
+          0: frame_bytes.push_back(8'h80 | 8'(tile));
+          1: frame_bytes.push_back(8'h31);
+          2: frame_bytes.push_back(value[15:8]);
+          default: frame_bytes.push_back(value[7:0]);
+        endcase
+      end
+
+      // Next frame after one idle cycle: a write elsewhere or a read of the
+      // frame's register
+      next_value = (delay[other] + 16'(1 + position % 31)) % 16'd32;
+      if (position % 2 == 0)
+        next_request = u_ring.request_word(1'b1, 4'(other), 8'h31, next_value);
+      else
+        next_request = u_ring.request_word(1'b0, 4'(tile), 8'h31, 16'h0000);
+
+      // Byte 0 is sampled at ring edge HELD_FRAME_LEAD + 2 from here. A hold
+      // of 4n clk cycles ends less than a clk period after edge n, and the
+      // node comes back at edge n + 3.
+      @(posedge ring_clk);
+      fork
+        begin
+          repeat (HELD_FRAME_LEAD) @(posedge ring_clk);
+          u_ring.send_bytes(frame_bytes);
+          frame_fourth = u_ring.frame_fourth_cycle;
+          u_ring.send_frame(next_request, 4);
+        end
+        hold_reset(1'b0, 1'b1, 4 * (HELD_FRAME_LEAD - 1 + position));
+      join
+      first_edge = frame_fourth - 2;
+      if (u_ring.resume_cycle != first_edge + position)
+        fail($sformatf("%s: node back at byte %0d", what, u_ring.resume_cycle - first_edge));
+
+      // Only a frame that starts as the node comes back is taken
+      if (position == 0) begin
+        u_ring.collect(1'b1, 4'(tile), 8'h31, first_value, frame_fourth, 1'b0, answered, status, rdata, first_time,
+                       end_clk);
+        if (answered && status != 2'd0)
+          fail($sformatf("%s: status %0d", what, status));
+        expected = tile_written(8'h31, first_value);
+        taken += answered;
+      end else begin
+        u_ring.drop_others(next_request, u_ring.MAX_LATENCY + 12, what);
+        expected = delay[tile];
+        ignored++;
+      end
+
+      // Next frame
+      u_ring.collect(next_request[31], next_request[27:24], 8'h31, next_request[15:0], u_ring.frame_fourth_cycle,
+                     1'b0, answered, status, rdata, first_time, end_clk);
+      if (answered && status != 2'd0)
+        fail($sformatf("%s: next frame answered with status %0d", what, status));
+      else if (answered && !next_request[31] && rdata !== expected)
+        fail($sformatf("%s: next frame read ref_delay %h of tile %0d, expected %h", what, rdata, tile, expected));
+      u_ring.expect_silence(8, what);
+      taken += answered;
+
+      // Registers, with the images following what was read
+      read_reg(4'(tile), 8'h31, data);
+      if (data !== expected)
+        fail($sformatf("%s: ref_delay of tile %0d reads %h, expected %h", what, tile, data, expected));
+      delay[tile] = data;
+      if (next_request[31]) begin
+        read_reg(4'(other), 8'h31, data);
+        if (data !== tile_written(8'h31, next_value))
+          fail($sformatf("%s: ref_delay of tile %0d reads %h after the next frame wrote %h", what, other, data,
+                         next_value));
+        delay[other] = data;
+      end
+    end
+    $display("held frame sweep: node back from ring reset at bytes 0 to %0d of a %0d-byte frame and the next, %0d frames ignored, %0d taken",
+             HELD_FRAME_BYTES + 1, HELD_FRAME_BYTES, ignored, taken);
   endtask
 
   // Register images of the tiles, for read-back of whole tiles

@@ -25,7 +25,11 @@ module caprx_tb_ring (
   int errors = 0;
   int cycle = 0;
   int reset_low_edges = 0;
+  int reset_high_edges = 0;
   bit acted = 0;
+
+  // Ring edge at which the node last came back from a ring reset
+  int resume_cycle = 0;
 
   // Set by the testbench around ring resets, when a cut response is legal
   bit allow_truncated = 0;
@@ -68,12 +72,19 @@ module caprx_tb_ring (
   endtask
 
   // Count and reset tracking
+  // The node takes ring_in again at the third edge that samples ring_rst_n
+  // high: two edges pass the synchronizer and the third is the node's own.
   always @(posedge ring_clk) begin
     cycle <= cycle + 1;
-    if (ring_rst_n !== 1'b1)
+    if (ring_rst_n !== 1'b1) begin
       reset_low_edges <= reset_low_edges + 1;
-    else
+      reset_high_edges <= 0;
+    end else begin
       reset_low_edges <= 0;
+      reset_high_edges <= reset_high_edges + 1;
+      if (reset_high_edges == 2)
+        resume_cycle <= cycle + 1;
+    end
   end
 
   // Response monitor
@@ -146,6 +157,26 @@ module caprx_tb_ring (
     ring_in_data <= 8'($urandom);
   endtask
 
+  // Frame of the given bytes, with no random ones in it
+  task automatic send_bytes(input logic [7:0] frame_bytes [$]);
+    foreach (frame_bytes[i]) begin
+      @(posedge ring_clk);
+      if (i == 4)
+        frame_sample_time = $realtime;
+      #(INPUT_DELAY_NS);
+      ring_in_frame <= 1'b1;
+      ring_in_data <= frame_bytes[i];
+      if (i == 3)
+        frame_fourth_cycle = cycle;
+    end
+    @(posedge ring_clk);
+    if (frame_bytes.size() == 4)
+      frame_sample_time = $realtime;
+    #(INPUT_DELAY_NS);
+    ring_in_frame <= 1'b0;
+    ring_in_data <= 8'($urandom);
+  endtask
+
   function automatic logic [31:0] request_word(input bit write, input logic [3:0] target,
                                                input logic [7:0] address, input logic [15:0] data);
     return {write, 3'b000, target, address, data};
@@ -185,6 +216,23 @@ module caprx_tb_ring (
         response_end_clk.delete();
         break;
       end
+    end
+  endtask
+
+  // Responses ahead of the one to the given request, each a failure
+  task automatic drop_others(input logic [31:0] request, input int timeout, input string context_name);
+    bit got;
+    logic [31:0] word;
+    int length;
+    int first;
+    realtime first_time;
+    int end_clk;
+    forever begin
+      wait_response(timeout, got);
+      if (!got || {response_word[0][31], response_word[0][27:16]} == {request[31], request[27:16]})
+        break;
+      pop_response(word, length, first, first_time, end_clk);
+      fail($sformatf("response %h of %0d bytes to %s", word, length, context_name));
     end
   endtask
 
