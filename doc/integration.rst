@@ -531,7 +531,8 @@ Block level (``caprx/``):
   the sign-off extraction uses one set of wire resistance and capacitance
   for every corner, so the two files are the same (same md5 in the
   manifest), and likewise for the tile
-- ``caprx_func.sdc`` and ``caprx_shift.sdc``, the constraints of both modes
+- ``caprx_func_ss.sdc``, ``caprx_func_tt.sdc``, ``caprx_func_ff.sdc`` and the
+  same three of ``shift``, the constraints of both modes at each corner
 - ``caprx_ss.lib``, ``caprx_tt.lib`` and ``caprx_ff.lib``, the block's timing and power views
 - ``caprx_ss_min.lib``, ``caprx_tt_min.lib`` and ``caprx_ff_min.lib``, their
   min twins for hold analysis
@@ -540,13 +541,32 @@ Tile level (``caprx_tile/``):
 
 - ``caprx_tile.gds``, ``caprx_tile.lef`` and ``caprx_tile.v``
 - ``caprx_tile_ss.spef`` and ``caprx_tile_ff.spef``
-- ``caprx_tile_func.sdc`` and ``caprx_tile_shift.sdc``
+- ``caprx_tile_func_ss.sdc`` to ``caprx_tile_shift_ff.sdc``, six files as
+  at the block level
 - ``caprx_tile_ss.lib``, ``caprx_tile_tt.lib`` and ``caprx_tile_ff.lib``,
   and their min twins ``caprx_tile_ss_min.lib``, ``caprx_tile_tt_min.lib``
   and ``caprx_tile_ff_min.lib``
 
 The chip needs the block level for placement, timing and power, and the tile
 level only for flat analysis across both levels.
+
+The sign-off SDC counts each port budget from the mean clock arrival at the
+registers through a procedure of the sign-off installation, which other
+timers do not have. The hand-off SDC writes each budget as a number at each
+corner and is otherwise the sign-off SDC, with the top's scan port lists
+spelled out. An input's ``-max`` is the budget plus the late clock arrival,
+its ``-min`` the budget plus the early one, and an output subtracts them.
+Late and early are the mean moved by half the spread that the 5% derates
+give at the register nearest the mean, since sign-off's timer counts a
+``-max`` from that register's late arrival and a ``-min`` from its early
+one. The mean alone would be 15.1 ps off at SS on the tile. The header of
+each file gives the three figures; at SS the tile has 195.8 ps, 210.9
+late and 180.7 early. Time the files with propagated clocks.
+
+In a plain OpenSTA session on the same netlist, Liberty and SPEF, each file
+constrains the same ports as the sign-off SDC and gives the same worst setup
+and hold slack at every port within 0.04 ps on the tile, against a tolerance
+of 1 ps (``make handoff-sdc``).
 
 A Liberty timing arc has one delay, and ``write_timing_model`` fills a
 clock-to-output arc with the latest arrival at the port. The earliest

@@ -165,6 +165,107 @@ endef
 $(eval $(call handoff_extract,caprx_tile))
 $(eval $(call handoff_extract,caprx))
 
+# Stand-alone SDC
+# One file for each level, mode and corner, in which every port budget is a
+# number that holds the mean clock arrival of that corner. The write step
+# measures the mean in an sta session that sources the sign-off SDC as
+# signoff run does, and the check reads the written file in a plain sta
+# session, which must constrain the same ports and give the same port slacks.
+HANDOFF_SDC := $(HANDOFF_OUT)/sdc
+HANDOFF_SDC_WORK := $(HANDOFF_SDC)/work
+HANDOFF_SDC_CASES := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+HANDOFF_SDC_TILE := $(HANDOFF_SDC_CASES:%=$(HANDOFF_SDC)/caprx_tile_%.sdc)
+HANDOFF_SDC_TOP := $(HANDOFF_SDC_CASES:%=$(HANDOFF_SDC)/caprx_%.sdc)
+HANDOFF_SDC_INPUTS := scripts/handoff_sdc.py scripts/handoff_sdc.tcl /opt/signoff/sdc.tcl \
+	$(foreach level,caprx_tile caprx,constraints/$(level)/func.sdc constraints/$(level)/shift.sdc)
+
+.PHONY: handoff-sdc handoff-sdc-tile handoff-sdc-top handoff-sdc-selftest
+handoff-sdc: handoff-sdc-tile handoff-sdc-top
+handoff-sdc-tile: $(HANDOFF_SDC_TILE)
+handoff-sdc-top: $(HANDOFF_SDC_TOP)
+
+$(HANDOFF_SDC)/inputs.sum: handoff-sources-check
+	@mkdir -p $(@D)
+	@md5sum $(HANDOFF_SDC_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(1) level, $(2) netlist, $(3) the macros' Liberty, with CORNER for slow,
+# typ or fast; the target's stem is MODE_CORNER. ASAP7 has one RC set, so
+# sign-off times TT on the same extraction as SS and FF: TT reads SS.
+handoff_sdc_mode = $(word 1,$(subst _, ,$*))
+handoff_sdc_corner = $(word 2,$(subst _, ,$*))
+handoff_sdc_inputs = --top $(1) --netlist $(2) --threads $(HANDOFF_THREADS) \
+	--spef $(HANDOFF_EXTRACT)/$(1)/parasitics/$(if $(filter ff,$(handoff_sdc_corner)),FF,SS).spef \
+	--libs "$(call handoff_kit_libs,$(call handoff_kit,$(handoff_sdc_corner)))" \
+	--macro-libs "$(subst CORNER,$(call handoff_orfs_corner,$(handoff_sdc_corner)),$(3))"
+
+define handoff_sdc_recipe
+	@mkdir -p $(HANDOFF_SDC_WORK)
+	@work=$(HANDOFF_SDC_WORK)/$(1)_$*; \
+	$(PYTHON) scripts/handoff_sdc.py write --sdc constraints/$(1)/$(handoff_sdc_mode).sdc --corner $(handoff_sdc_corner) \
+		--out $$work.sdc --work $$work $(call handoff_sdc_inputs,$(1),$(2),$(3)) > $$work.write.log 2>&1; \
+	$(call measure_verdict,$$work.write.log,read|  |mean|wrote); \
+	$(PYTHON) scripts/handoff_sdc.py check --sdc $$work.sdc --reference $$work/signoff.txt \
+		--work $$work $(call handoff_sdc_inputs,$(1),$(2),$(3)) > $$work.check.log 2>&1; \
+	$(call measure_verdict,$$work.check.log,read|  |reference|clk|ring_clk|constrained|setup|hold|ports)
+	cp $(HANDOFF_SDC_WORK)/$(1)_$*.sdc $@
+endef
+
+$(HANDOFF_SDC_TILE): $(HANDOFF_SDC)/caprx_tile_%.sdc: $(HANDOFF_SDC)/inputs.sum $(TILE_FINAL)/6_final.v \
+		$(HANDOFF_EXTRACT)/caprx_tile/parasitics/SS.spef
+	$(call handoff_sdc_recipe,caprx_tile,$(TILE_FINAL)/6_final.v,)
+
+# The top holds the tiles by their Liberty view of the corner, as in sign-off
+$(HANDOFF_SDC_TOP): $(HANDOFF_SDC)/caprx_%.sdc: $(HANDOFF_SDC)/inputs.sum $(TOP_FINAL)/6_final.v \
+		$(HANDOFF_EXTRACT)/caprx/parasitics/SS.spef $(foreach view,slow typ fast,$(TILE_VIEWS)/caprx_tile_$(view).lib)
+	$(call handoff_sdc_recipe,caprx,$(TOP_FINAL)/6_final.v,$(TILE_VIEWS)/caprx_tile_CORNER.lib)
+
+# Self-test on the tile's functional SDC at SS: the check must fail on a
+# budget moved by 50 ps, on a source line left in, on the sign-off SDC
+# itself and on a missing file, and the write step on a mean arrival used
+# elsewhere than in a port budget, on a loop of SDC commands and on a
+# second source line.
+HANDOFF_SDC_SELFTEST := $(HANDOFF_SDC)/selftest
+HANDOFF_SDC_SELFTEST_WORK := $(HANDOFF_SDC_WORK)/caprx_tile_func_ss
+
+handoff_sdc_selftest_inputs = --top caprx_tile --netlist $(TILE_FINAL)/6_final.v \
+	--spef $(HANDOFF_EXTRACT)/caprx_tile/parasitics/SS.spef --libs "$(call handoff_kit_libs,WC)" --threads $(HANDOFF_THREADS)
+handoff_sdc_selftest_check = $(PYTHON) scripts/handoff_sdc.py check --sdc $(HANDOFF_SDC_SELFTEST)/$(1).sdc \
+	--reference $(HANDOFF_SDC_SELFTEST_WORK)/signoff.txt --work $(HANDOFF_SDC_SELFTEST)/$(1) $(handoff_sdc_selftest_inputs)
+handoff_sdc_selftest_write = $(PYTHON) scripts/handoff_sdc.py write --sdc $(HANDOFF_SDC_SELFTEST)/$(1).sdc --corner ss \
+	--out $(HANDOFF_SDC_SELFTEST)/$(1)_written.sdc --work $(HANDOFF_SDC_SELFTEST)/$(1) $(handoff_sdc_selftest_inputs)
+
+# $(1) case, $(2) text of the FAIL line, $(3) command
+define handoff_sdc_expect_fail
+	@if $(3) > $(HANDOFF_SDC_SELFTEST)/$(1).log 2>&1; then \
+		echo "FAIL: selftest $(1) passed a bad input, see $(HANDOFF_SDC_SELFTEST)/$(1).log"; exit 1; fi; \
+	grep -q -E "^FAIL: .*$(2)" $(HANDOFF_SDC_SELFTEST)/$(1).log \
+		|| { echo "FAIL: selftest $(1) did not fail with '$(2)', see $(HANDOFF_SDC_SELFTEST)/$(1).log"; exit 1; }; \
+	echo "selftest $(1): $$(grep -m 1 -E "^FAIL: .*$(2)" $(HANDOFF_SDC_SELFTEST)/$(1).log)"
+
+endef
+
+handoff-sdc-selftest: $(HANDOFF_SDC)/caprx_tile_func_ss.sdc
+	@rm -rf $(HANDOFF_SDC_SELFTEST)
+	@mkdir -p $(HANDOFF_SDC_SELFTEST)
+	@awk '/^set_input_delay .*pipe_en/ && !done { for (i = 1; i < NF; i++) if ($$i == "-max") { $$(i + 1) += 50; done = 1 } } \
+		{ print }' $< > $(HANDOFF_SDC_SELFTEST)/moved.sdc
+	@! cmp -s $< $(HANDOFF_SDC_SELFTEST)/moved.sdc || { echo "FAIL: the self-test could not move the pipe_en budget"; exit 1; }
+	@awk '{ print } /^# Port drive and load/ { print "source /opt/signoff/sdc.tcl" }' $< > $(HANDOFF_SDC_SELFTEST)/sourced.sdc
+	@cp constraints/caprx_tile/func.sdc $(HANDOFF_SDC_SELFTEST)/signoff.sdc
+	@{ cat constraints/caprx_tile/func.sdc; echo 'set_max_delay {*}$$outside 900 -to [all_outputs]'; } > $(HANDOFF_SDC_SELFTEST)/misused.sdc
+	@{ cat constraints/caprx_tile/func.sdc; \
+	   echo 'foreach port {pipe_en rst_n} { set_input_delay -clock clk -max 300 [get_ports $$port] }'; } > $(HANDOFF_SDC_SELFTEST)/looped.sdc
+	@sed 's|^source /opt/signoff/sdc.tcl|&\nsource constraints/caprx_tile/view.sdc|' constraints/caprx_tile/func.sdc > $(HANDOFF_SDC_SELFTEST)/other_source.sdc
+	$(call handoff_sdc_expect_fail,moved,setup slack of pipe_en,$(call handoff_sdc_selftest_check,moved))
+	$(call handoff_sdc_expect_fail,sourced,holds a source line,$(call handoff_sdc_selftest_check,sourced))
+	$(call handoff_sdc_expect_fail,signoff,holds an expansion,$(call handoff_sdc_selftest_check,signoff))
+	$(call handoff_sdc_expect_fail,missing,missing input,$(call handoff_sdc_selftest_check,none))
+	$(call handoff_sdc_expect_fail,misused,from at_mean_arrival is used in set_max_delay,$(call handoff_sdc_selftest_write,misused))
+	$(call handoff_sdc_expect_fail,looped,neither SDC nor Tcl that expands,$(call handoff_sdc_selftest_write,looped))
+	$(call handoff_sdc_expect_fail,other_source,sources constraints/caprx_tile/view.sdc,$(call handoff_sdc_selftest_write,other_source))
+	@echo "PASS: every bad input of the self-test failed"
+
 # Files of the hand-off, as name in the hand-off and source
 HANDOFF_FILES = \
 	caprx_tile/caprx_tile.gds:$(TILE_HANDOFF)/caprx_tile.gds \
@@ -172,8 +273,7 @@ HANDOFF_FILES = \
 	caprx_tile/caprx_tile.v:$(TILE_HANDOFF)/caprx_tile.v \
 	caprx_tile/caprx_tile_ss.spef:$(HANDOFF_EXTRACT)/caprx_tile/parasitics/SS.spef \
 	caprx_tile/caprx_tile_ff.spef:$(HANDOFF_EXTRACT)/caprx_tile/parasitics/FF.spef \
-	caprx_tile/caprx_tile_func.sdc:constraints/caprx_tile/func.sdc \
-	caprx_tile/caprx_tile_shift.sdc:constraints/caprx_tile/shift.sdc \
+	$(foreach case,$(HANDOFF_SDC_CASES),caprx_tile/caprx_tile_$(case).sdc:$(HANDOFF_SDC)/caprx_tile_$(case).sdc) \
 	caprx_tile/caprx_tile_ss.lib:$(TILE_HANDOFF)/caprx_tile_slow.lib \
 	caprx_tile/caprx_tile_tt.lib:$(TILE_HANDOFF)/caprx_tile_typ.lib \
 	caprx_tile/caprx_tile_ff.lib:$(TILE_HANDOFF)/caprx_tile_fast.lib \
@@ -185,8 +285,7 @@ HANDOFF_FILES = \
 	caprx/caprx.v:$(TOP_HANDOFF)/caprx.v \
 	caprx/caprx_ss.spef:$(HANDOFF_EXTRACT)/caprx/parasitics/SS.spef \
 	caprx/caprx_ff.spef:$(HANDOFF_EXTRACT)/caprx/parasitics/FF.spef \
-	caprx/caprx_func.sdc:constraints/caprx/func.sdc \
-	caprx/caprx_shift.sdc:constraints/caprx/shift.sdc \
+	$(foreach case,$(HANDOFF_SDC_CASES),caprx/caprx_$(case).sdc:$(HANDOFF_SDC)/caprx_$(case).sdc) \
 	caprx/caprx_ss.lib:$(TOP_VIEWS)/caprx_ss.lib \
 	caprx/caprx_tt.lib:$(TOP_VIEWS)/caprx_tt.lib \
 	caprx/caprx_ff.lib:$(TOP_VIEWS)/caprx_ff.lib \
@@ -198,7 +297,8 @@ HANDOFF_SOURCES = $(foreach file,$(HANDOFF_FILES),$(lastword $(subst :, ,$(file)
 # The sources by content and the commit, so that new content or a new
 # commit assembles the hand-off again
 $(HANDOFF_OUT)/sources.sum: handoff-sources-check $(TILE_HANDOFF)/caprx_tile.gds $(TOP_HANDOFF)/caprx.lef $(TOP_VIEW_LIBS) \
-		$(HANDOFF_EXTRACT)/caprx_tile/parasitics/SS.spef $(HANDOFF_EXTRACT)/caprx/parasitics/SS.spef
+		$(HANDOFF_EXTRACT)/caprx_tile/parasitics/SS.spef $(HANDOFF_EXTRACT)/caprx/parasitics/SS.spef \
+		$(HANDOFF_SDC_TILE) $(HANDOFF_SDC_TOP)
 	@mkdir -p $(@D)
 	@git describe --always --dirty > $@.new
 	@md5sum $(HANDOFF_SOURCES) >> $@.new

@@ -139,11 +139,14 @@ of every chain (`make scan-shift`), the four-state reset simulation in Icarus
 and clock skew through the hierarchy in OpenSTA (`make measure-flat-timing
 measure-skew`), the SLVT share, outline, utilization, channels and routing
 layers (`make measure-slvt measure-floorplan`), the static drop of tile
-and top added per rail (`make measure-ir-sum`) and the hand-off Liberty
-views of both levels against flat timing (`make liberty-check`). Each has a
+and top added per rail (`make measure-ir-sum`), the hand-off Liberty
+views of both levels against flat timing (`make liberty-check`) and the
+hand-off SDC, which stands alone and must give the sign-off SDC's port
+slacks in a plain OpenSTA session (`make handoff-sdc`). Each has a
 self-test target that feeds it a bad input and expects it to fail
 (`scan-shift-selftest`, `four-state-selftest`, `measure-selftest`,
-`measure-selftest-flat`, `liberty-check-selftest`). Their
+`measure-selftest-flat`, `liberty-check-selftest`,
+`handoff-sdc-selftest`). Their
 misses stand in `signoff/pending` under keys without a colon.
 
 ## Building and testing
@@ -177,7 +180,8 @@ beside the top's build), then 65 for the views and the own scripts, and it
 passed. A stage reruns when the content
 of its inputs changes, not their dates. `make handoff` builds the hand-off
 alone: GDS, LEF, netlist, SPEF at SS and FF from the sign-off extraction,
-SDC by mode, and Liberty at SS, TT and FF of both levels with a min view
+SDC by mode and corner with each port budget as a number, and Liberty at
+SS, TT and FF of both levels with a min view
 beside each, the top's written from flat timing of both levels, listed
 with sizes, md5 and commit in `build/handoff/MANIFEST.txt`.
 `doc/integration.rst` is the integration note for the chip.
