@@ -65,6 +65,10 @@ set_output_delay {*}$clk_outside -max 2000 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 set_input_delay {*}$ring_outside -max 2000 [get_ports {scan_in[18]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[18]}]
+
+# scan_en also enables chain 18's ring_clk registers. Its hold there is timed
+# against ring_clk, and its setup by the bound at the end of this file.
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$ring_outside -max 2000 [get_ports {scan_out[18]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[18]}]
 
@@ -80,3 +84,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1000
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# scan_en is no bridge word: the tester's clocks run in phase in shift, so it
+# reaches chain 18's registers within one shift period, less 2 ns for the two
+# clocks' insertion and the tester's skew between them.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] 8000
