@@ -565,8 +565,8 @@ late and 180.7 early. Time the files with propagated clocks.
 
 In a plain OpenSTA session on the same netlist, Liberty and SPEF, each file
 constrains the same ports as the sign-off SDC and gives the same worst setup
-and hold slack at every port within 0.04 ps on the tile, against a tolerance
-of 1 ps (``make handoff-sdc``).
+and hold slack at every port within 0.28 ps at the top and 0.04 ps on the tile,
+against a tolerance of 1 ps (``make handoff-sdc``, ``signoff-clean-5``).
 
 A Liberty timing arc has one delay, and ``write_timing_model`` fills a
 clock-to-output arc with the latest arrival at the port. The earliest
@@ -594,31 +594,30 @@ since each of the twelve clk pins sees a different slew (58 to 81 ps at
 SS); the chip needs them only for flat analysis, where the tile's netlist
 serves better.
 
-Release 1.1
------------
+Changes in release 1.0.1
+------------------------
 
-Release 1.1 adds the read-only word ``stall_count`` at top register 0x03
-(see the interface description). It is made by a functional ECO on the
-routed top of release 1.0. The tile, its views and its GDS are those of 1.0,
-and the top keeps its outline, ports, pins and pin order, its clock
-distribution and the place of every 1.0 cell. No port and no timing arc is
-added or removed. What moves is the timing of the arcs near the change:
-the ``adc_valid`` port net gains one buffer input, and the clock leaves that
-take the new flops gain a few sinks.
+Release 1.0.1 is to replace release 1.0. Its ports, pins, outline, grid,
+bumps and tile are those of 1.0, and its function differs in one case. A request
+frame that begins on ``ring_in`` while the ring node is held in ring reset
+is now ignored as a whole, even where it lasts beyond the release; release
+1.0 took the bytes that arrived after the release as a new request and could
+perform it (see the interface description, Register ring). The top was laid
+out again for this (``signoff-clean-5``), and that layout is not signed off
+yet (Open items). The figures in these notes are release 1.0's where they
+name its runs. The hand-off SDC now stands alone (Hand-off views), and
+sign-off times ``scan_en`` in shift mode (Scan).
 
-The new logic sits beside the top register block in the north strip, fed
-from the ``adc_valid`` port by a chain of buffers. Its 17 flops are scan flops spliced
-into the top's clk chain from ``scan_in[16]``, which grows from 1,432 to
-1,449 flops; this is now the longest chain, and a load takes 1,449 shift
-cycles. With an odd number of flops, ``scan_out[16]`` now carries the data
-inverted, as ``scan_out[17]`` does. The other chains are unchanged.
+The stall counter of release 1.1 (``stall_count`` at top register 0x03) is
+specified in the interface description but is not in this block. Its ECO was
+written for the layout of release 1.0 and is not signed off.
 
 Open items
 ----------
 
-The block is signed off and released as 1.0 (see the README), and the
-hand-off views agree with flat timing of each level within 1.35 ps at SS,
-TT and FF (``liberty-check``, ``signoff-clean-3``). These open items affect
+Release 1.0 is signed off (see the README), and its hand-off views agree
+with flat timing of each level within 1.35 ps at SS, TT and FF
+(``liberty-check``, ``signoff-clean-3``). These open items affect
 integration, each with its figure.
 
 .. list-table::
@@ -628,14 +627,22 @@ integration, each with its figure.
    * - item
      - figure
      - run
+   * - ring reset
+     - release 1.0 performs the tail of a request frame that began while the
+       ring node was held in ring reset; release 1.0.1 mends it
+     - ``signoff-clean-3``
+   * - release 1.0.1
+     - the new top misses hold on five DAC bus inputs (-1.3 ps at SS, -4.1 ps
+       at FF) and the clock slew limit on ``u_config_bus.cfg_we`` (78.0 ps at
+       TT against 60 ps); skew through the hierarchy 89.9 ps at SS
+     - ``signoff-clean-5``
    * - skew share
      - the top's earliest register lies 36.1 ps before the tiles' mean at
        SS against a 30 ps share; the 100 ps total holds (69.8 ps)
      - ``signoff-clean-3``
    * - release 1.1
-     - not signed off: the second run of its ECO stage misses setup at SS
-       on two read-data bits (-14.7 ps), and no 1.1 view is handed off yet
-     - ``stall-eco-2``
+     - the stall counter is specified but not built on the new top
+     -
    * - SPEF by corner
      - the sign-off extraction has one set of wire resistance and
        capacitance for every corner, so the SS and FF files are the same

@@ -401,8 +401,8 @@ that order and never mixes two windows.
 Stall counter
 ~~~~~~~~~~~~~
 
-``stall_count`` exists from release 1.1 on; in release 1.0 address 0x03 reads
-0 like any unlisted address. It counts the clk cycles in which the tiles were
+``stall_count`` exists from release 1.1 on; in releases 1.0 and 1.0.1
+address 0x03 reads 0 like any unlisted address. It counts the clk cycles in which the tiles were
 held, that is, in which ``pipe_en`` was 0. ``pipe_en`` in cycle c is the
 registered ``adc_valid`` of cycle c-1, gated by the lane reset, so a cycle
 without a vector at the ports is counted one cycle later. Firmware reads the

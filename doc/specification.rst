@@ -1046,8 +1046,10 @@ counter). Firmware reads it to learn how long the converters' background
 calibration held the equalizers, and extends training by that many cycles.
 The change is a functional ECO on the routed top of release 1.0. The tile,
 its views and its GDS do not change, and the top keeps its ports and its set
-of timing arcs. The frozen RTL and flow of release 1.0 stay as they are, so
-``make signoff`` still builds release 1.0.
+of timing arcs. The ECO below was written for the layout of release 1.0 and
+runs at commit 18f4b4e, where ``make signoff`` builds release 1.0. It is not
+signed off. Release 1.0.1 lays the top out again, so the ECO is outside the
+build and has to be run anew on that layout.
 
 Function
 ~~~~~~~~

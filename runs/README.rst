@@ -318,6 +318,42 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - stock classes only
      - 165 cells added, 19.770 um2
+   * - ``ci-top-1``
+     - b6e9659
+     - the top's CI lane alone (lock, design, bench, coverage, mutants) with the ring reset test, 5 threads beside the top's build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 min 43 s, passed
+   * - ``signoff-clean-5``
+     - cbd40b7 (tile from ``make tile-handoff`` in the same folder)
+     - ``make signoff`` on the mended ring node: the tile passes but for its record, the top is laid out again and misses hold on five DAC bus inputs, one clock pin's slew and, by its shift SDC, setup on the ring_clk scan enables; every own script but measure passes
+     - +7.7
+     - 0 (func)
+     - -1.3 (SS), -4.1 (FF)
+     - 0
+     - stock classes only
+     - 196 hold and 26 port buffers; 3,067.97 um2 of cells at the top; 3 h 55 min
+   * - ``release-runs-4``
+     - d3af641, on the build of ``signoff-clean-5``
+     - the tile's ``signoff run --record`` (SIGNOFF PASS) and ``--release`` (SIGNOFF PASS, 29 passed); no release run of the top
+     - +5.3
+     - 0
+     - +12.8 (FF)
+     - 0
+     - clean
+     - tile 12 min and 10 min
+   * - ``shift-sdc-1``
+     - c094f23 in a worktree, on the build of ``signoff-clean-5``
+     - slack, sdc, constrained, exceptions and clocks of the top with scan_en's own bound to the ring_clk registers: shift setup +779 ps at SS, constrained, exceptions and sdc pass; a first form with false paths failed constrained and exceptions
+     - +7.7
+     - 0
+     - -1.3 (SS), -4.1 (FF)
+     - n/a
+     - n/a
+     - hold and clock slew as in ``signoff-clean-5``
 
 Records
 -------
@@ -346,3 +382,4 @@ Records
 - ``signoff_clean_4.rst``: the rebuild of release 1.0 by ``make signoff``, equal to ``signoff-clean-3``.
 - ``stall_eco_1.rst``: the first run of the release 1.1 ECO stage, its sign-off and the four fixes that followed.
 - ``stall_eco_2.rst``: the second run of the release 1.1 ECO stage, the setup miss that the cut at the read-data D nets leaves, and the ways left for it.
+- ``signoff_clean_5.rst``: the top laid out again for the mended ring node, the tile's record and release runs, the shift SDC fix for ``scan_en``, and the hold and clock slew misses left for the next run.

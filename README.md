@@ -12,15 +12,20 @@ symbols per cycle (48 Gb/s raw).
 
 ![Routed top of release 1.0, M2 to M7: twelve tiles, the top's M6 and M7 routing over them (signoff-clean-4)](runs/pictures/caprx_routed.png)
 
-Sign-off status. The block is signed off and released as 1.0 at commit
-3bb1b44. The one-piece `make signoff` of a clean worktree at that commit
-(run `signoff-clean-3`, 5 h 2 min) gave SIGNOFF PASS for both levels, the
-top after its scripted ECO stage on the routed database (148 hold buffers
-and 20 buffers at output pins), and every own script passed. The release
-runs on that build gave SIGNOFF PASS for both levels with the lock compared
-(`runs/release_runs_3.rst`). `signoff/pending` holds no row. The open
-findings that do not fail a check are listed under Open. The RTL is frozen
-at commit 42b55de (see the specification, section RTL freeze).
+Sign-off status. Release 1.0 (commit 3bb1b44) is signed off: the
+one-piece `make signoff` at that commit (run `signoff-clean-3`) gave
+SIGNOFF PASS for both levels and every own script passed, and so did the
+release runs (`runs/release_runs_3.rst`). Release 1.0 has a fault in the
+ring node: a request frame that begins while the node is held in ring reset
+has its tail taken as a new request and performed. The RTL on main mends
+it, its bench checks it, sign-off now times `scan_en` in shift mode at both
+levels, and the hand-off SDC stands alone. The tile is unchanged and passes
+sign-off, also under `--release`. The top was laid out again for the mended
+RTL (`signoff-clean-5`), and that layout is not signed off: it misses hold
+on five DAC bus inputs by up to 4.1 ps at FF and the clock slew limit on one
+register (78.0 ps at TT against 60), and the rows stand in
+`signoff/pending`. Until the top passes, the block to integrate is release
+1.0, with the ring fault listed under Open.
 
 ## Targets and results
 
@@ -52,7 +57,7 @@ at commit 42b55de (see the specification, section RTL freeze).
 | DAC bus | exactly 2 cycles | 2 (port rule in every top run) | `ci-function`, caprx_tb dac |
 | ring response | at most 12 ring_clk cycles | 7 worst case by analysis, 6 in simulation | caprx_tb ring |
 | hand-off views | Liberty of both levels at SS and FF agree with flat timing | within 1.35 ps at the tile and 1.22 ps at the top, at SS, TT and FF (`liberty-check`, tolerance 3 ps + 0.5%) | `signoff-clean-3` |
-| CI | about 20 minutes | 770 s for the three lanes of 1.0 from a clean worktree of e788ee1, empty HOME and build folder; the 1.1 lane alone 22 min at 3 threads beside other runs; the four lanes together not yet timed | `ci-lanes-5`, `ci-stall-1` |
+| CI | about 20 minutes | 770 s for the three lanes from a clean worktree of e788ee1, empty HOME and build folder; the top lane alone 13 min 43 s at 5 threads beside the top's build at b6e9659 | `ci-lanes-5`, `ci-top-1` |
 
 Sizes. The plan estimated about 26,000 cells for a tile and 14,000 for the
 top's own logic, about 326,000 for the block. The corrected plan in the
@@ -73,21 +78,22 @@ tiles and 7.95 mW in the top's own cells (3.75 internal, 4.16 switching,
 0.03 leakage), run `signoff-clean-3`. The integration notes give the split
 by level and the Vt counts.
 
-Release 1.1 adds the read-only word `stall_count` (top register 0x03), the
-clk cycles in which the tiles were held, as a functional ECO on the routed
-top of 1.0. It is not signed off yet. Its RTL and bench changes are patches
-in `eco/`, its stage is `flow/caprx/stall_eco.tcl` and its sign-off
-configuration `signoff/caprx_stall.toml`. The first run of the stage
-(`stall-eco-1`) added 163 cells (19.5 um2) and routed clean, and its
-sign-off passed equivalence with the patched RTL but failed on parasitics,
-one slew, setup at SS (-13.8 ps on `top_rdata[12]`) and the frozen
-except list. The fixed stage (`stall-eco-2`) passes parasitics, slew,
-power and drop, and misses setup at SS on two read-data bits (-14.7 and
--11.5 ps), where the released read multiplexer leaves no room for the join
-gate (see `runs/stall_eco_1.rst` and `runs/stall_eco_2.rst`). The patched RTL passes the bench, 100% coverage
-and every mutant.
-
-![Release 1.1 ECO: new cells (red) beside the top registers (blue), run stall-eco-1](runs/pictures/caprx_stall_eco.png)
+The table gives release 1.0. The top of the mended RTL (run
+`signoff-clean-5`, `runs/signoff_clean_5.rst`, picture
+`runs/pictures/caprx_routed_clean5.png`) passes every sign-off group but
+slack, clocks, record and levels (the tile's run in that folder was the one
+that failed on its record). It meets setup by +7.7 ps at SS,
+misses hold by 1.3 ps at SS and 4.1 ps at FF on five DAC bus inputs into
+`u_dac_stage1`, and one register's clock pin (`u_config_bus.cfg_we`) sees
+78.0 ps at TT against 60 ps. Its shift setup read -2.181 ns on the 97
+ring_clk scan enables because the shift SDC put them under the bridge's
+1 ns crossing bound; commit c094f23 gives them a bound of their own, with
+which the same layout reads +779 ps. Skew through the hierarchy is 89.9 ps
+at SS and 71.2 ps at FF (69.8 and 41.7 in 1.0), the drop summed per rail is
+1.90% and 2.04% as in 1.0, and the scan shift, four-state runs, hand-off
+views (within 1.35 ps of flat timing) and stand-alone hand-off SDC pass.
+Flat timing of both levels misses hold on the same DAC bus inputs, by
+6.3 ps at SS and 14.9 ps at FF, and meets setup (+5.2 ps at SS).
 
 The figures come from the runs recorded in `runs/`; the run names refer to
 its table.
@@ -100,17 +106,20 @@ folder (`signoff-clean-3`, 5 h 2 min), in which both levels gave SIGNOFF
 PASS and every own script passed, and by `signoff run signoff/NAME.toml
 --release` for each level in the checkout on that build, with the lock
 compared: SIGNOFF PASS for caprx_tile (12 minutes) and caprx (2,556 s),
-run `release-runs-3`.
-
-The hand-off of both levels is GDS (the top merged with the tile's), LEF,
-final netlist, SPEF at SS and FF, SDC for the func and shift modes, and
-Liberty at SS, TT and FF with a min view beside each. `make handoff` writes
-it to `build/handoff/` with a manifest of sizes, md5 and commit; the
+run `release-runs-3`. Its hand-off is GDS (the top merged with the
+tile's), LEF, final netlist, SPEF at SS and FF, SDC for the func and shift
+modes, and Liberty at SS, TT and FF with a min view beside each; the
 manifest of the release build (27 files) is `runs/handoff_manifest.txt`.
-`doc/integration.rst` tells the chip how to place and close the block. What
-stays open is listed under Open. Commits after the release change
-documents and comments only; the next `make signoff` reruns the stages
-whose scripts they touch.
+Release 1.0 has the ring fault described above, and its SDC sources the
+sign-off installation, so another timer cannot read it as it stands.
+
+The next release, 1.0.1, is the mended RTL on a new top with the tile of
+1.0. Its tile gives SIGNOFF PASS under `--release` at commit d3af641 (run
+`release-runs-4`); its top is not signed off yet (`signoff-clean-5`). Its
+hand-off has twelve SDC files in place of the four, one per level, mode
+and corner, with every port budget as a number. `doc/integration.rst`
+tells the chip how to place and close the block, and lists what changes
+in 1.0.1.
 
 ## Layout of the repository
 
@@ -155,12 +164,10 @@ The test command is
 
     make ci
 
-which runs four lanes side by side with fixed thread counts: the top's
-`signoff run --only lock,design,bench,coverage,mutants` (5 threads), the same
-checks of release 1.1's patched top after `make stall-src` applies the
-patches in `eco/` (5 threads), the model's self-test, the check that the
-committed cases are what the model writes and the tile's function checks (2
-threads), and the tile through
+which runs three lanes side by side with fixed thread counts: the top's
+`signoff run --only lock,design,bench,coverage,mutants` (5 threads), the
+model's self-test, the check that the committed cases are what the model
+writes and the tile's function checks (2 threads), and the tile through
 placement with its floorplan and scan check and `signoff run --early` on the
 placed tile and on the top's netlist, synthesized on views of the placed
 tile (4 threads). `.ci/run` installs what this needs and calls it. From an
@@ -169,15 +176,16 @@ e788ee1, the three lanes of that time passed in 770 s (run `ci-lanes-5`).
 
 `make signoff` rebuilds both levels from a clean checkout: the tile to GDS
 with its setup ECO and its views, then the tile's `signoff run` beside the
-top's build and `signoff run`, the top's Liberty views and the hand-off
-manifest, and then the project's own scripts. It writes the time of each
-stage to `build/signoff_times.txt` and a summary to
+top's build, and once the top is built, side by side, the top's `signoff
+run` followed by measure, the top's Liberty views and the hand-off followed
+by liberty-check, and the scan shift and four-state simulations. It writes
+the time of each stage to `build/signoff_times.txt` and a summary to
 `build/signoff_summary.txt`, and fails unless both levels give SIGNOFF PASS
 and every own script passes. Run in one piece at 3bb1b44
-(`signoff-clean-3`), it took 5 h 2 min: 93 minutes for the tile, 110 for
-the top with its ECO stage, 33 for the top's `signoff run` (the tile's ran
-beside the top's build), then 65 for the views and the own scripts, and it
-passed. A stage reruns when the content
+(`signoff-clean-3`, with the own scripts one after another), it took 5 h
+2 min and passed. On the mended RTL (`signoff-clean-5`) it took 3 h 55
+min: 81 minutes for the tile, 112 for the top with its ECO stage, and 38
+for the three lanes after it. A stage reruns when the content
 of its inputs changes, not their dates. `make handoff` builds the hand-off
 alone: GDS, LEF, netlist, SPEF at SS and FF from the sign-off extraction,
 SDC by mode and corner with each port budget as a number, and Liberty at
@@ -186,13 +194,14 @@ beside each, the top's written from flat timing of both levels, listed
 with sizes, md5 and commit in `build/handoff/MANIFEST.txt`.
 `doc/integration.rst` is the integration note for the chip.
 
-`make signoff-1.1` builds release 1.1 on a build of release 1.0 (reusing
-its stages): the patched copies of `rtl/` and `tb/`, the patched top's
-synthesis for the equivalence check, the patch netlist, the ECO stage on
-the 1.0 top, its GDS and hand-off, `signoff run signoff/caprx_stall.toml`,
-the 1.1 views and manifest, and the own scripts on the 1.1 files. It writes
-`build/stall_signoff_times.txt` and `build/stall_signoff_summary.txt`. It
-has not yet run in one piece.
+The stall counter of release 1.1 was written as a functional ECO on the
+routed top of release 1.0: the patches in `eco/`, `flow/caprx/stall.mk`,
+`flow/caprx/stall_eco.tcl`, `stall_patch.py` and `stall_patch.sv`,
+`scripts/stall_dump.tcl` and `signoff/caprx_stall.toml`. The top of
+release 1.0.1 is a new layout, so these files are outside the build and
+CI. They run at commit 18f4b4e, where `make signoff` and then `make
+signoff-1.1` build 1.0 and the ECO on it; there the ECO misses setup at SS
+(`stall-eco-2`) and is not signed off.
 
 Other targets: `make bench`, `make cases`, `make tile-place`, `tile-cts`,
 `tile-route`, `tile-eco`, `tile-views`, `top-place`, `top-route`, `top-eco`,
@@ -202,31 +211,40 @@ and `make check-floorplan`. The build folder is `build/`.
 
 ## Open
 
-`signoff/pending` holds no row. These findings fail no check and stay
-open, each with its figure:
+`signoff/pending` holds three rows of the top of the mended RTL
+(`signoff-clean-5`): `caprx:slack` (hold -4.1 ps at FF on five DAC bus
+inputs), `caprx:clocks` (78.0 ps of clock slew at TT on one register) and
+`caprx:record` (no figures recorded for the new layout). Their causes and
+the fixes that the next run needs are in `runs/signoff_clean_5.rst`. These
+findings fail no check and stay open, each with its figure:
 
+- Release 1.0, the signed-off block, performs the tail of a request frame
+  that began while the ring node was held in ring reset, as described
+  above. The mend is in the RTL on main and in the top of
+  `signoff-clean-5`, which is not signed off.
 - The skew split gives 30 ps between the top's registers and the tiles'
-  mean. The top's earliest register lies 36.1 ps before that mean at SS
-  (22.6 ps at FF), while skew through the hierarchy stays at 69.8 ps of
-  its 100 ps (`signoff-clean-3`).
+  mean. In release 1.0 the top's earliest register lies 36.1 ps before that
+  mean at SS (22.6 ps at FF), while skew through the hierarchy stays at
+  69.8 ps of its 100 ps (`signoff-clean-3`). On the new top the skew
+  through the hierarchy is 89.9 ps at SS and 71.2 ps at FF
+  (`signoff-clean-5`), with `u_bridge_clk.ack_rdata[6]` the earliest
+  register.
 - The clock review's open findings: the same share exceeded at FF at the
   clock tree stage (33.5 ps, CLK-2), and the feeds from the register pair
-  buffers to the taps are long and slow (CLK-7), though every clock pin
-  meets its slew limit.
-- Mutant 20 is caught at 29 of the 73 release offsets of the bench's sweep.
-  The other 44 show no effect at any port.
+  buffers to the taps are long and slow (CLK-7).
+- In release 1.0's draw, mutant 20 is caught at 29 of the 73 release
+  offsets of the bench's sweep. The other 44 show no effect at any port.
 - The sign-off extraction has one set of wire resistance and capacitance
   for every corner, so the hand-off SPEF files at SS and FF are the same
   file (same md5 in the manifest).
 - A read of the RTL against the style rules found long comments, an unused
   constant and four assertions that restate an assignment. The RTL keeps
   them, since it is frozen (specification, section RTL freeze).
-- Release 1.1 is not signed off. Setup at SS misses on `top_rdata[12]`
-  and `top_rdata[3]` (-14.7 and -11.5 ps, `stall-eco-2`), and the stage
-  then has to run through `make signoff-1.1` on a fresh `make signoff` build, with the
-  views, hand-off and own scripts of 1.1 and its `--release` run. A GDS
-  carries the date of its writing, so the tile's GDS of a rebuild matches
-  release 1.0's in size but not in md5; within one build, 1.1 merges the
-  very file that 1.0 uses.
-- The CI lane of release 1.1 took 22 min alone at 3 threads beside other
-  runs (`ci-stall-1`); the four lanes together have not been timed.
+- Release 1.1 (the stall counter) is specified but not built on the new
+  top. Its ECO, written for the layout of release 1.0, runs at commit
+  18f4b4e and misses setup at SS there (-14.7 ps, `stall-eco-2`).
+- A GDS carries the date of its writing, so the tile's GDS of a rebuild
+  matches release 1.0's in size but not in md5.
+- CI with its three lanes has not been timed from a clean worktree since
+  the 1.1 lane was taken out; the top lane's function checks took 13 min 43
+  s at 5 threads beside the top's build (`ci-top-1`).
