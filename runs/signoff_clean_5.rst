@@ -191,6 +191,30 @@ Stage times
      - 15:22:03
      - 8
 
+Changes for the next run
+------------------------
+
+The ECO stage (``flow/caprx/eco.tcl``) now does two more things, both
+tried on this build's routed top through placement with estimated
+parasitics for the new nets and the extracted ones for the rest, and not
+yet through detailed routing or sign-off.
+
+- A register farther than 60 um from the driver of its clock leaf moves
+  beside it (``TOP_ECO_CLOCK_DISTANCE``). On this layout that is
+  ``u_config_bus.cfg_we`` alone (92.2 um); the next farthest sink is
+  40.6 um from its driver.
+- The buffered hold endpoints are timed again after the buffers are placed,
+  and one still under 20 ps (``TOP_ECO_SECOND_MARGIN``) gets one more
+  buffer, for two more rounds at most. The first buffer at the pin of a long
+  net adds little: ``u_dac_stage1.data_out[204]`` had 21.3 ps of wire delay
+  from its slow edge, which the buffer took over, while its hold time rose
+  from -0.1 to +5.0 ps. The second look adds 118 buffers (314 in all) and
+  reads that endpoint at +24.6 ps at FF, where the first estimate read
+  +5.7 ps and sign-off -4.1 ps.
+
+The shift SDC of c094f23 changes the stage's inputs as well, so the next
+``make signoff`` reruns the top from its ECO stage.
+
 What was not done
 -----------------
 

@@ -100,6 +100,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The routed top's hold endpoints under this margin (ps) in either mode at SS
 # or FF get buffers in front of them (eco.tcl).
 export TOP_ECO_HOLD_MARGIN = 10
+# Buffered hold endpoints are timed again and get more buffers under this margin (ps).
+export TOP_ECO_SECOND_MARGIN = 20
+# A register farther than this (um) from its clock leaf's driver moves beside it.
+export TOP_ECO_CLOCK_DISTANCE = 60
 # Outputs driven from farther inside than this (um) get a buffer at the pin.
 export TOP_ECO_PORT_DISTANCE = 10
 

@@ -29,6 +29,44 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Clock sinks far from their leaf
+# A register placed far from the other sinks of its clock leaf gets a slow
+# clock edge (u_config_bus.cfg_we, 78.0 ps at TT in signoff-clean-5). It moves
+# beside the leaf's driver, and the legalizer finds it a site there.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver == ""} {
+    continue
+  }
+  set anchor [$driver getBBox]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] != "CLK" || !([string match SDF* $master] || [string match DFF* $master])} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [ord::dbu_to_microns [expr {abs([$box xMin] - [$anchor xMin]) + abs([$box yMin] - [$anchor yMin])}]]
+    if {$distance <= $::env(TOP_ECO_CLOCK_DISTANCE)} {
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$anchor xMax] [$anchor yMin]
+    puts [format "eco: %s %.1f um from its clock leaf %s, moved beside it" [$inst getName] $distance [$driver getName]]
+    incr moved
+  }
+}
+utl::info FLW 915 "eco: $moved registers moved to their clock leaf"
+
 # A BUFx2 takes about 12 ps at FF and 20 ps at SS. Endpoints with little
 # setup slack are left alone.
 set inserted 0
@@ -52,6 +90,53 @@ dict for {name slack} $worst {
   }
 }
 utl::info FLW 912 "eco: $inserted hold buffers inserted"
+
+# Second look at hold
+# A buffer at the pin of a long net takes over the delay that the net's slow
+# edge gave the pin and adds little (u_dac_stage1 in signoff-clean-5). The
+# buffered endpoints are timed again, with the new nets estimated and the
+# others extracted, and one still under TOP_ECO_SECOND_MARGIN gets one more
+# buffer, for at most two more rounds. That margin is the larger, because this
+# estimate read those endpoints about 10 ps better than sign-off did.
+for {set round 0} {$round < 2} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  set added 0
+  dict for {name slack} $worst {
+    set pin [get_pins -quiet $name]
+    if {$pin == ""} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < 60.0} {
+      continue
+    }
+    set least INF
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -to $pin] {
+        set value [get_property $path slack]
+        if {$least eq "INF" || $value < $least} {
+          set least $value
+        }
+      }
+    }
+    if {$least eq "INF" || $least >= $::env(TOP_ECO_SECOND_MARGIN)} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold$index -net_name eco_hold_net$index
+    puts [format "eco: %s at %.1f ps after round %d, one more buffer" $name $least $round]
+    incr index
+    incr inserted
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+}
+utl::info FLW 916 "eco: $inserted hold buffers after the second look"
 
 # Output drivers at the pins
 # We buffer every output driven from farther than TOP_ECO_PORT_DISTANCE at its
