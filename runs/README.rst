@@ -354,6 +354,15 @@ extracted parasitics and propagated clocks, in functional mode.
      - n/a
      - n/a
      - hold and clock slew as in ``signoff-clean-5``
+   * - ``ci-lanes-6``
+     - 62d8f78, fresh worktree
+     - ``.ci/run`` with an empty HOME, beside the top's ECO stage: the top lane and the flow lane pass, the tile lane fails in ``cases-check`` (stimuli regenerated on this machine's NumPy differ from the committed cases), so its function checks did not run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 758 s, failed
 
 Records
 -------

@@ -245,6 +245,11 @@ findings fail no check and stay open, each with its figure:
   18f4b4e and misses setup at SS there (-14.7 ps, `stall-eco-2`).
 - A GDS carries the date of its writing, so the tile's GDS of a rebuild
   matches release 1.0's in size but not in md5.
-- CI with its three lanes has not been timed from a clean worktree since
-  the 1.1 lane was taken out; the top lane's function checks took 13 min 43
-  s at 5 threads beside the top's build (`ci-top-1`).
+- `make ci` from a clean worktree of 62d8f78 with an empty HOME took
+  12 min 38 s beside the top's ECO stage and failed in the tile lane's
+  `cases-check` (`ci-lanes-6`): on this machine `model/gen_cases.py` writes
+  stimuli that differ from the committed cases in thousands of lines, with
+  NumPy 2.4.6 (`python3`) and with 2.2.4 (`/usr/bin/python3`) alike. The
+  model and the cases have not changed since the CI that passed, so the
+  generator's floating-point channel depends on the NumPy build. The top
+  lane and the flow lane passed; the tile's function checks did not run.
