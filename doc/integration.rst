@@ -632,10 +632,9 @@ integration, each with its figure.
        ring node was held in ring reset; release 1.0.1 mends it
      - ``signoff-clean-3``
    * - release 1.0.1
-     - the new top misses hold on five DAC bus inputs (-1.3 ps at SS, -4.1 ps
-       at FF) and the clock slew limit on ``u_config_bus.cfg_we`` (78.0 ps at
-       TT against 60 ps); skew through the hierarchy 89.9 ps at SS
-     - ``signoff-clean-5``
+     - the new top misses hold on two DAC bus inputs (-9.8 ps at SS, -3.6 ps
+       at FF); skew through the hierarchy 89.9 ps at SS in ``signoff-clean-5``
+     - ``signoff-clean-6``
    * - skew share
      - the top's earliest register lies 36.1 ps before the tiles' mean at
        SS against a 30 ps share; the 100 ps total holds (69.8 ps)

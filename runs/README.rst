@@ -363,6 +363,15 @@ extracted parasitics and propagated clocks, in functional mode.
      - n/a
      - n/a
      - 758 s, failed
+   * - ``signoff-clean-6``
+     - 867edc7 (ECO stage), 01d746f (``make signoff``), on the build of ``signoff-clean-5``
+     - the top's ECO stage again, with its second look at hold and the far clock sink moved: clock slew and shift setup pass, hold misses on two DAC bus inputs remain
+     - +5.3
+     - 0
+     - -9.8 (SS), -3.6 (FF)
+     - 0
+     - MAKEDRC
+     - 314 hold and 26 port buffers; 3,076.57 um2 of cells at the top
 
 Records
 -------
@@ -392,3 +401,4 @@ Records
 - ``stall_eco_1.rst``: the first run of the release 1.1 ECO stage, its sign-off and the four fixes that followed.
 - ``stall_eco_2.rst``: the second run of the release 1.1 ECO stage, the setup miss that the cut at the read-data D nets leaves, and the ways left for it.
 - ``signoff_clean_5.rst``: the top laid out again for the mended ring node, the tile's record and release runs, the shift SDC fix for ``scan_en``, and the hold and clock slew misses left for the next run.
+- ``signoff_clean_6.rst``: the top's ECO stage run again with its second look at hold, the clock slew fixed, and the two hold misses left.

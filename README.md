@@ -21,10 +21,9 @@ has its tail taken as a new request and performed. The RTL on main mends
 it, its bench checks it, sign-off now times `scan_en` in shift mode at both
 levels, and the hand-off SDC stands alone. The tile is unchanged and passes
 sign-off, also under `--release`. The top was laid out again for the mended
-RTL (`signoff-clean-5`), and that layout is not signed off: it misses hold
-on five DAC bus inputs by up to 4.1 ps at FF and the clock slew limit on one
-register (78.0 ps at TT against 60), and the rows stand in
-`signoff/pending`. Until the top passes, the block to integrate is release
+RTL (`signoff-clean-5`, and its ECO stage again in `signoff-clean-6`), and
+that layout is not signed off: it misses hold on two DAC bus inputs, by
+9.8 ps at SS and 3.6 ps at FF, and the row stands in `signoff/pending`. Until the top passes, the block to integrate is release
 1.0, with the ring fault listed under Open.
 
 ## Targets and results
@@ -78,11 +77,17 @@ tiles and 7.95 mW in the top's own cells (3.75 internal, 4.16 switching,
 0.03 leakage), run `signoff-clean-3`. The integration notes give the split
 by level and the Vt counts.
 
-The table gives release 1.0. The top of the mended RTL (run
-`signoff-clean-5`, `runs/signoff_clean_5.rst`, picture
-`runs/pictures/caprx_routed_clean5.png`) passes every sign-off group but
-slack, clocks, record and levels (the tile's run in that folder was the one
-that failed on its record). It meets setup by +7.7 ps at SS,
+The table gives release 1.0. The top of the mended RTL was laid out in run
+`signoff-clean-5` (`runs/signoff_clean_5.rst`, picture
+`runs/pictures/caprx_routed_clean5.png`), and its ECO stage ran again in
+`signoff-clean-6` (`runs/signoff_clean_6.rst`) with a second look at hold
+and the one far clock sink moved to its leaf. There it meets setup by
++5.3 ps at SS, every clock pin's slew (43.2 ps at TT) and shift setup
+(+799 ps), and misses hold on two DAC bus inputs (-9.8 ps at SS, -3.6 ps
+at FF). The paragraph below gives `signoff-clean-5`, before that rerun.
+In `signoff-clean-5` the top passed every sign-off group but slack, clocks,
+record and levels (the tile's run in that folder was the one that failed on
+its record). It meets setup by +7.7 ps at SS,
 misses hold by 1.3 ps at SS and 4.1 ps at FF on five DAC bus inputs into
 `u_dac_stage1`, and one register's clock pin (`u_config_bus.cfg_we`) sees
 78.0 ps at TT against 60 ps. Its shift setup read -2.181 ns on the 97
@@ -211,11 +216,11 @@ and `make check-floorplan`. The build folder is `build/`.
 
 ## Open
 
-`signoff/pending` holds three rows of the top of the mended RTL
-(`signoff-clean-5`): `caprx:slack` (hold -4.1 ps at FF on five DAC bus
-inputs), `caprx:clocks` (78.0 ps of clock slew at TT on one register) and
-`caprx:record` (no figures recorded for the new layout). Their causes and
-the fixes that the next run needs are in `runs/signoff_clean_5.rst`. These
+`signoff/pending` holds one row of the top of the mended RTL
+(`signoff-clean-6`): `caprx:slack`, hold -9.8 ps at SS and -3.6 ps at FF on
+two DAC bus inputs into `u_dac_stage1`. Its cause and the fix that the next
+run needs are in `runs/signoff_clean_6.rst`. `runs/signoff.csv` holds the
+figures of that layout. These
 findings fail no check and stay open, each with its figure:
 
 - Release 1.0, the signed-off block, performs the tail of a request frame
