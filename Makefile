@@ -58,7 +58,7 @@ ci-early: tile-place
 # Full rebuild and sign-off. Once both levels are built, every check runs even
 # if an earlier one failed, and the summary lists each result. The top's
 # sign-off, its views and the simulations run side by side once the top is
-# built; the drop sum of measure reads both levels' sign-off runs, so measure
+# built and the tile's run has ended; the drop sum of measure reads both levels' sign-off runs, so measure
 # follows the top's.
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
@@ -74,7 +74,7 @@ define signoff_own_check
 	@$(call signoff_stamp,$(1) done)
 endef
 
-.PHONY: signoff handoff signoff-lane-tile signoff-lane-top signoff-top-run signoff-lane-views signoff-lane-simulations
+.PHONY: signoff handoff signoff-lane-tile signoff-top-build signoff-top-run signoff-lane-views signoff-lane-simulations
 handoff: tile-handoff top-handoff top-views handoff-manifest
 
 signoff:
@@ -83,7 +83,8 @@ signoff:
 	@$(call signoff_stamp,start)
 	$(MAKE) --no-print-directory tile-handoff
 	@$(call signoff_stamp,tile built)
-	$(MAKE) -j 2 --no-print-directory signoff-lane-tile signoff-lane-top
+	$(MAKE) -j 2 --no-print-directory signoff-lane-tile signoff-top-build
+	$(MAKE) -j 3 --no-print-directory signoff-top-run signoff-lane-views signoff-lane-simulations
 	@cat $(SIGNOFF_TIMES) $(SIGNOFF_SUMMARY)
 	@! grep -q -v -E "exit 0$$|exit 0 SIGNOFF PASS " $(SIGNOFF_SUMMARY)
 
@@ -92,10 +93,11 @@ signoff-lane-tile:
 		echo "caprx_tile: exit $$? $$(tail -n 1 $(BUILD)/signoff_caprx_tile.log)" >> $(SIGNOFF_SUMMARY)
 	@$(call signoff_stamp,caprx_tile sign-off done)
 
-signoff-lane-top:
+# The top's run reads the tile's run for its levels check and the tiles'
+# power, so it starts only once the tile's run has ended.
+signoff-top-build:
 	$(MAKE) --no-print-directory top-handoff
 	@$(call signoff_stamp,top built)
-	$(MAKE) -j 3 --no-print-directory signoff-top-run signoff-lane-views signoff-lane-simulations
 
 signoff-top-run:
 	@$(SIGNOFF) run signoff/caprx.toml -j $(SIGNOFF_TOP_THREADS) > $(BUILD)/signoff_caprx.log 2>&1; \

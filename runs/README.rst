@@ -370,7 +370,7 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - -9.8 (SS), -3.6 (FF)
      - 0
-     - MAKEDRC
+     - stock classes only
      - 314 hold and 26 port buffers; 3,076.57 um2 of cells at the top
 
 Records

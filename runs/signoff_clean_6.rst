@@ -57,7 +57,26 @@ every net from the guides then moved them by 14 ps or more. The pending row
      - 3,067.97 um2, 178.59 mW
      - 3,076.57 um2, 178.62 mW
 
-MAKE
+``make signoff`` on this build (01d746f, 16:24 to 17:02 UTC):
+
+.. code-block:: text
+
+   caprx_tile: exit 0 SIGNOFF PASS caprx_tile: 29 passed
+   caprx: exit 1 SIGNOFF FAIL caprx (not signed off): 26 passed; failed: clocks, levels; open: slack, record
+   scan-shift, four-state, four-state-gates, handoff, liberty-check: exit 0
+   measure: exit 2
+
+With the top already built, the top's ``signoff run`` started at once,
+beside the tile's, which empties its folder first. The top's run therefore
+found no tile run for ``levels`` and counted the tiles with no power
+(``power_mw`` 7.88, which failed its record row), and measure's drop sum
+read that run (VDD 0.666%). ``make signoff`` now starts the top's run only
+after the tile's has ended. It also read the pending list of before
+``signoff-clean-6`` (the ``clocks`` row that no longer fails). DRC, LVS,
+equivalence, rtl, gatesim (24 of 24), mutants and routing pass. Flat timing
+of both levels misses hold on the DAC bus inputs, by 14.8 ps at SS and
+13.8 ps at FF, and meets setup (+5.2 ps at SS). Skew through the hierarchy
+is 89.7 ps at SS and 71.0 ps at FF.
 
 The next run should judge hold again after the stage's routing, as a
 second ECO round on its routed result, or give every endpoint fed straight

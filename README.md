@@ -181,7 +181,7 @@ e788ee1, the three lanes of that time passed in 770 s (run `ci-lanes-5`).
 
 `make signoff` rebuilds both levels from a clean checkout: the tile to GDS
 with its setup ECO and its views, then the tile's `signoff run` beside the
-top's build, and once the top is built, side by side, the top's `signoff
+top's build, and once the top is built and the tile's run has ended, side by side, the top's `signoff
 run` followed by measure, the top's Liberty views and the hand-off followed
 by liberty-check, and the scan shift and four-state simulations. It writes
 the time of each stage to `build/signoff_times.txt` and a summary to
