@@ -2,7 +2,10 @@
 """Write the tile and top test cases from the bit-exact model."""
 
 import argparse
+import math
 import sys
+from decimal import Decimal, ROUND_HALF_EVEN, localcontext
+from fractions import Fraction
 from pathlib import Path
 
 import numpy as np
@@ -22,7 +25,17 @@ MASK16 = 0xFFFF
 
 CARRIERS = (0.10, 0.25, 0.40)
 TRANSMIT_TAPS = 40
-ROTATION = np.exp(-1j * np.pi / 4)
+
+# The generator must write the same cases on every machine, so nothing that
+# a rounding step can amplify comes from a floating-point library routine
+# whose last bit depends on the NumPy, BLAS or CPU build (np.linalg.solve,
+# np.convolve and NumPy's vector sin and cos all do). The transmit filters are
+# solved in integers and rounded in decimal, and the channel only adds and
+# multiplies element by element, which IEEE 754 rounds the same everywhere.
+# The noise is NumPy's legacy Gaussian, whose sequence NumPy keeps fixed; it
+# calls the C library's log and sqrt.
+TRANSMIT_PLACES = 7
+TRANSMIT_SCALE = 10 ** TRANSMIT_PLACES
 
 # Every lane carries its three bands at BAND_LEVEL, the symbol unit in the
 # filter sum, which gives 17.5 at the filter output, a centre tap near
@@ -36,43 +49,93 @@ LEVELS = (BAND_LEVEL,) * model.BANDS
 
 
 def receive_taps(carrier):
-    n = np.arange(model.MF_TAPS)
-    window = np.sin(np.pi * (n + 1) / 17) ** 2
-    phase = 2 * np.pi * carrier * (n - 7.5)
-    pair = window * np.cos(phase), window * np.sin(phase)
-    scale = 1.5 * 31 / max(np.abs(part).max() for part in pair)
-    return tuple(tuple(int(v) for v in np.clip(np.round(part * scale), -32, 31)) for part in pair)
+    window = [math.sin(math.pi * (n + 1) / 17) ** 2 for n in range(model.MF_TAPS)]
+    phase = [2 * math.pi * carrier * (n - 7.5) for n in range(model.MF_TAPS)]
+    pair = ([w * math.cos(p) for w, p in zip(window, phase)],
+            [w * math.sin(p) for w, p in zip(window, phase)])
+    scale = 1.5 * 31 / max(abs(v) for part in pair for v in part)
+    return tuple(tuple(min(31, max(-32, round(v * scale))) for v in part) for part in pair)
+
+
+def solve_exact(gram, right):
+    """Solve gram @ x = right for integer matrices, exactly, by fraction-free elimination."""
+    size = len(gram)
+    rows = [list(gram[r]) + [right[r]] for r in range(size)]
+    previous = 1
+    for k in range(size):
+        pivot = next(r for r in range(k, size) if rows[r][k] != 0)
+        rows[k], rows[pivot] = rows[pivot], rows[k]
+        for r in range(k + 1, size):
+            rows[r] = [(rows[k][k] * rows[r][c] - rows[r][k] * rows[k][c]) // previous
+                       if c > k else 0 for c in range(size + 1)]
+        previous = rows[k][k]
+    solution = [None] * size
+    for r in reversed(range(size)):
+        total = Fraction(rows[r][size])
+        for c in range(r + 1, size):
+            total -= rows[r][c] * solution[c]
+        solution[r] = total / rows[r][r]
+    return solution
 
 
 def transmit_filters(receive):
-    """Shaping filters that are orthogonal to the receive filter bank at the symbol points."""
+    """Shaping filters that are orthogonal to the receive filter bank at the symbol points.
+
+    Each filter is the least-squares solution, with a 1e-9 ridge, for targets of
+    0 and of the rotated unit symbol, whose parts are +-1/sqrt(2). It is solved
+    exactly for targets of 0 and +-1 with the ridge as 1 / 10^9, scaled by
+    1/sqrt(2) in 50-digit decimal and rounded to TRANSMIT_PLACES places. Filters
+    are returned as integers in units of 10^-TRANSMIT_PLACES.
+    """
     span = TRANSMIT_TAPS + model.MF_TAPS - 1
     best = None
-    for peak in range(7, span, 8):
-        lags = range(peak % 8, span, 8)
-        filters = []
-        residual = 0.0
-        for band in range(model.BANDS):
-            for part in (1, 1j):
-                rows = []
-                targets = []
-                for other, (taps_i, taps_q) in enumerate(receive):
-                    for lag in lags:
-                        want = ROTATION * part if (other == band and lag == peak) else 0
-                        for taps, value in ((taps_i, want.real), (taps_q, want.imag)):
-                            rows.append([taps[lag - k] if 0 <= lag - k < model.MF_TAPS else 0
-                                         for k in range(TRANSMIT_TAPS)])
-                            targets.append(value)
-                matrix = np.array(rows, dtype=float)
-                target = np.array(targets)
-                gram = matrix.T @ matrix + 1e-9 * np.eye(TRANSMIT_TAPS)
-                taps = np.linalg.solve(gram, matrix.T @ target)
-                residual = max(residual, float(np.abs(matrix @ taps - target).max()))
-                filters.append(np.round(taps, 7))
-        power = sum(float(np.sum(f ** 2)) for f in filters)
-        if residual < 1e-3 and (best is None or power < best[0]):
-            best = (power, peak, filters)
-    return best[1], best[2]
+    with localcontext() as context:
+        context.prec = 50
+        half_root = Decimal(2).sqrt() / 2
+        quantum = Decimal(1).scaleb(-TRANSMIT_PLACES)
+        for peak in range(7, span, 8):
+            lags = range(peak % 8, span, 8)
+            filters = []
+            residual = Decimal(0)
+            for band in range(model.BANDS):
+                # The rotated unit symbol (1 - 1j)/sqrt(2) times part 1 or 1j,
+                # as signs of the I and Q targets.
+                for want in ((1, -1), (1, 1)):
+                    rows = []
+                    signs = []
+                    for other, (taps_i, taps_q) in enumerate(receive):
+                        for lag in lags:
+                            hit = other == band and lag == peak
+                            for taps, sign in ((taps_i, want[0]), (taps_q, want[1])):
+                                rows.append([taps[lag - k] if 0 <= lag - k < model.MF_TAPS else 0
+                                             for k in range(TRANSMIT_TAPS)])
+                                signs.append(sign if hit else 0)
+                    columns = list(zip(*rows))
+                    gram = [[10 ** 9 * sum(a * b for a, b in zip(columns[i], columns[j]))
+                             + (1 if i == j else 0) for j in range(TRANSMIT_TAPS)]
+                            for i in range(TRANSMIT_TAPS)]
+                    right = [10 ** 9 * sum(a * s for a, s in zip(columns[i], signs))
+                             for i in range(TRANSMIT_TAPS)]
+                    units = []
+                    for value in solve_exact(gram, right):
+                        scaled = Decimal(value.numerator) / Decimal(value.denominator) * half_root
+                        units.append(int(scaled.quantize(quantum, rounding=ROUND_HALF_EVEN).scaleb(TRANSMIT_PLACES)))
+                    for row, sign in zip(rows, signs):
+                        reached = Decimal(sum(a * u for a, u in zip(row, units))).scaleb(-TRANSMIT_PLACES)
+                        residual = max(residual, abs(reached - sign * half_root))
+                    filters.append(units)
+            power = sum(u * u for f in filters for u in f)
+            if residual < Decimal("1e-3") and (best is None or power < best[0]):
+                best = (power, peak, filters)
+    return best[1], [np.array(f, dtype=np.int64) for f in best[2]]
+
+
+def convolve(signal, kernel):
+    """Full convolution in a fixed order of element-wise operations."""
+    out = np.zeros(len(signal) + len(kernel) - 1, dtype=np.result_type(signal, np.asarray(kernel)))
+    for k, tap in enumerate(kernel):
+        out[k:k + len(signal)] += tap * signal
+    return out
 
 
 RECEIVE = [receive_taps(carrier) for carrier in CARRIERS]
@@ -132,13 +195,14 @@ class Lane:
             level_i, level_q = code_levels(stream[symbols])
             position = 8 * symbols + offset + margin
             keep = (position >= 0) & (position < total)
-            pulses_i = np.zeros(total)
-            pulses_q = np.zeros(total)
+            pulses_i = np.zeros(total, dtype=np.int64)
+            pulses_q = np.zeros(total, dtype=np.int64)
             pulses_i[position[keep]] = level_i[keep]
             pulses_q[position[keep]] = level_q[keep]
-            shaped = np.convolve(pulses_i, TRANSMIT[2 * band]) + np.convolve(pulses_q, TRANSMIT[2 * band + 1])
-            signal += self.levels[band] * shaped[:total]
-        received = self.gain * np.convolve(signal, self.line)[margin:margin + samples]
+            # Exact in integers, in units of 10^-TRANSMIT_PLACES
+            shaped = convolve(pulses_i, TRANSMIT[2 * band]) + convolve(pulses_q, TRANSMIT[2 * band + 1])
+            signal += self.levels[band] * (shaped[:total] / TRANSMIT_SCALE)
+        received = self.gain * convolve(signal, self.line)[margin:margin + samples]
         received += self.noise * np.random.RandomState(self.seed).randn(samples)
         self.clipped = float(np.mean(np.abs(received) > 31.5))
         self.rms = float(np.std(received))
