@@ -100,6 +100,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The routed top's hold endpoints under this margin (ps) in either mode at SS
 # or FF get buffers in front of them (eco.tcl).
 export TOP_ECO_HOLD_MARGIN = 10
+# Registers of the top whose hold path starts at an input port take this
+# margin (ps) instead, here and in the second look.
+export TOP_ECO_PORT_HOLD_MARGIN = 40
 # Buffered hold endpoints are timed again and get more buffers under this margin (ps).
 export TOP_ECO_SECOND_MARGIN = 20
 # A register farther than this (um) from its clock leaf's driver moves beside it.

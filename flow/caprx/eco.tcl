@@ -7,17 +7,21 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
-# Worst hold slack of each endpoint over modes and corners
+# Worst hold slack of each endpoint over modes and corners, and its margin
 set worst {}
+set margins {}
 set handle [open $::env(TOP_ECO_ENDPOINTS)]
 while {[gets $handle line] >= 0} {
-  lassign $line mode corner pin slack
+  lassign $line mode corner pin slack margin
   if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
     dict set worst $pin $slack
   }
+  if {![dict exists $margins $pin] || $margin > [dict get $margins $pin]} {
+    dict set margins $pin $margin
+  }
 }
 close $handle
-puts "eco: [dict size $worst] hold endpoints under $::env(TOP_ECO_HOLD_MARGIN) ps"
+puts "eco: [dict size $worst] hold endpoints under their margins ($::env(TOP_ECO_HOLD_MARGIN) ps, $::env(TOP_ECO_PORT_HOLD_MARGIN) ps from input ports)"
 
 set block [ord::get_db_block]
 remove_fillers
@@ -82,7 +86,7 @@ dict for {name slack} $worst {
     puts [format "eco: %s has %.1f ps of setup slack, left alone" $name $setup]
     continue
   }
-  set count [expr {min(3, int(ceil(($::env(TOP_ECO_HOLD_MARGIN) - $slack) / 12.0)))}]
+  set count [expr {min(3, int(ceil(([dict get $margins $name] - $slack) / 12.0)))}]
   for {set stage 0} {$stage < $count} {incr stage} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold$index -net_name eco_hold_net$index
     incr index
@@ -95,9 +99,10 @@ utl::info FLW 912 "eco: $inserted hold buffers inserted"
 # A buffer at the pin of a long net takes over the delay that the net's slow
 # edge gave the pin and adds little (u_dac_stage1 in signoff-clean-5). The
 # buffered endpoints are timed again, with the new nets estimated and the
-# others extracted, and one still under TOP_ECO_SECOND_MARGIN gets one more
-# buffer, for at most two more rounds. That margin is the larger, because this
-# estimate read those endpoints about 10 ps better than sign-off did.
+# others extracted, and one still under TOP_ECO_SECOND_MARGIN, or under its
+# own margin if that is larger, gets one more buffer, for at most two more
+# rounds. The second margin is the larger, because this estimate read those
+# endpoints about 10 ps better than sign-off did.
 for {set round 0} {$round < 2} {incr round} {
   detailed_placement
   estimate_parasitics -placement
@@ -123,7 +128,7 @@ for {set round 0} {$round < 2} {incr round} {
         }
       }
     }
-    if {$least eq "INF" || $least >= $::env(TOP_ECO_SECOND_MARGIN)} {
+    if {$least eq "INF" || $least >= max($::env(TOP_ECO_SECOND_MARGIN), [dict get $margins $name])} {
       continue
     }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold$index -net_name eco_hold_net$index

@@ -16,13 +16,31 @@ read_sdc $::env(TOP_MODE_SDC)
 set_propagated_clock [all_clocks]
 
 set margin $::env(TOP_ECO_HOLD_MARGIN)
+set port_margin $::env(TOP_ECO_PORT_HOLD_MARGIN)
 set out [open $::env(TOP_ECO_ENDPOINTS) a]
 foreach corner {slow fast} {
   set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
   foreach path $paths {
     set pin [get_property $path endpoint]
-    puts $out [format "%s %s %s %.2f" $::env(TOP_MODE) $corner [get_full_name $pin] [get_property $path slack]]
+    puts $out [format "%s %s %s %.2f %s" $::env(TOP_MODE) $corner [get_full_name $pin] [get_property $path slack] $margin]
   }
   puts [format "hold endpoints under %s ps in %s at %s: %d" $margin $::env(TOP_MODE) $corner [llength $paths]]
+
+  # Registers of the top that an input port reaches take the larger margin:
+  # their hold rests on a port net that runs from the pin, and routing it
+  # again moved it by up to 14 ps (the DAC bus inputs in signoff-clean-6).
+  # Pins of the tiles and output ports are judged by the ordinary margin.
+  set count 0
+  set paths [find_timing_paths -path_delay min -corner $corner -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_margin]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_property $cell ref_name] eq "caprx_tile"} {
+      continue
+    }
+    puts $out [format "%s %s %s %.2f %s" $::env(TOP_MODE) $corner [get_full_name $pin] [get_property $path slack] $port_margin]
+    incr count
+  }
+  puts [format "hold endpoints from input ports under %s ps in %s at %s: %d" $port_margin $::env(TOP_MODE) $corner $count]
 }
 close $out

@@ -125,7 +125,8 @@ TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/caprx/eco
 $(TOP_WORK)/eco_endpoints.txt: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/eco.settings
 	rm -f $@.new
 	export TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_ECO_ENDPOINTS=$@.new \
-		TOP_ECO_HOLD_MARGIN=$$($(TOP_ORFS) print-TOP_ECO_HOLD_MARGIN | sed -n 's/^TOP_ECO_HOLD_MARGIN: //p'); \
+		TOP_ECO_HOLD_MARGIN=$$($(TOP_ORFS) print-TOP_ECO_HOLD_MARGIN | sed -n 's/^TOP_ECO_HOLD_MARGIN: //p') \
+		TOP_ECO_PORT_HOLD_MARGIN=$$($(TOP_ORFS) print-TOP_ECO_PORT_HOLD_MARGIN | sed -n 's/^TOP_ECO_PORT_HOLD_MARGIN: //p'); \
 	export TOP_SLOW_LIBS="$$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
 	export TOP_FAST_LIBS="$$($(TOP_ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"; \
 	for mode in func shift; do \
