@@ -89,7 +89,7 @@ positions below are pin centres in block coordinates (``top-route-1``).
      - ``VDD``, ``VSS``
      - top
      - M9
-     - 40 vertical straps per rail (see Supply)
+     - vertical straps (see Supply)
 
 Because the DAC bus pins face each other at the same heights, a bus that
 passes through the block from the TX DSP in the west to the DAC in the east
@@ -100,7 +100,7 @@ Supply
 
 The block's supply pins are its M9 straps, 1.6 um wide and running the
 height of the core. VDD has 42 straps centred at x = 13.392 + 10 k um and
-VSS 43 straps at x = 8.392 + 10 k um (``top-route-3`` to ``signoff-clean-3``). Below them the top
+VSS 43 straps at x = 8.392 + 10 k um (``top-route-3`` to ``signoff-clean-7``). Below them the top
 has horizontal 1.6 um M8 straps on a 4.32 um pitch, two of each rail over
 every band channel, and stacked vias down to the tiles' M5 straps.
 
@@ -142,13 +142,13 @@ Against the nominal 0.7 V the block uses:
      - sum
      - budget
    * - VDD
-     - 0.22% (1.55 mV, ``signoff-clean-3``)
-     - 1.68% (11.80 mV, ``signoff-clean-3``)
+     - 0.22% (1.55 mV, ``signoff-clean-7``)
+     - 1.68% (11.80 mV, ``signoff-clean-7``)
      - 1.90% (13.35 mV)
      - 3%
    * - VSS
-     - 0.29% (2.02 mV, ``signoff-clean-3``)
-     - 1.75% (12.20 mV, ``signoff-clean-3``)
+     - 0.29% (2.02 mV, ``signoff-clean-7``)
+     - 1.75% (12.20 mV, ``signoff-clean-7``)
      - 2.04% (14.22 mV)
      - 3%
 
@@ -177,20 +177,20 @@ included, with the sign-off extraction of each corner.
      - run
    * - ``clk``
      - 19,764
-     - 482.3 (448.6 to 518.3)
-     - 298.8 (275.9 to 317.6)
-     - ``signoff-clean-3``
+     - 452.0 (398.9 to 494.2)
+     - 279.8 (242.0 to 317.5)
+     - ``signoff-clean-7``
    * - ``ring_clk``
      - 99
-     - 127.3 (122.2 to 133.2)
-     - 75.2 (71.9 to 78.3)
-     - ``signoff-clean-3``
+     - 127.3 (120.5 to 135.1)
+     - 75.1 (71.1 to 79.5)
+     - ``signoff-clean-7``
 
 The port budgets count from the mean clock arrival at the top's own
-registers, which sign-off put at 468.4 ps (SS), 362.5 ps (TT) and 300.7 ps
-(FF) for ``clk``, and at 127.3, 94.2 and 75.2 ps for ``ring_clk``
-(``signoff-clean-3``). The port registers lie within 25 ps of that mean
-(19.9 ps at SS, 21.4 ps at TT, 24.7 ps at FF).
+registers, which sign-off put at 458.3 ps (SS), 353.0 ps (TT) and 291.9 ps
+(FF) for ``clk``, and at 127.3, 94.2 and 75.1 ps for ``ring_clk``
+(``signoff-clean-7``). The port registers lie within 46 ps of that mean
+(41.9 ps at SS, 43.8 ps at TT, 45.6 ps at FF).
 
 The skew budget through the hierarchy is 100 ps, made of 40 ps inside a
 tile, 30 ps between tile clock pins and 30 ps between top registers and tile
@@ -208,27 +208,28 @@ registers.
      - 40
      - 32.4
      - 21.6
-     - ``signoff-clean-3``
+     - ``signoff-clean-7``
    * - between the tiles' mean arrivals
      - 30
-     - 15.6
-     - 12.3
-     - ``signoff-clean-3``
+     - 36.3 (over its share)
+     - 34.2 (over its share)
+     - ``signoff-clean-7``
    * - top registers, farthest from the tiles' mean
      - 30
-     - 36.1 (over its share)
-     - 22.6
-     - ``signoff-clean-3``
+     - 52.0 (over its share)
+     - 39.8 (over its share)
+     - ``signoff-clean-7``
    * - through the hierarchy
      - 100
-     - 69.8
-     - 41.7
-     - ``signoff-clean-3``
+     - 95.3
+     - 75.6
+     - ``signoff-clean-7``
 
-The top's earliest register, ``g_lane[1].u_lane_input.smp_data[36]``, lies
-36.1 ps before the tiles' mean at SS, over the 30 ps share, while the total
-stays inside its 100 ps. ``ring_clk`` has 11.0 ps of skew at SS and 6.3 ps
-at FF (``signoff-clean-3``).
+At SS the tiles' mean arrivals lie 36.3 ps apart, and the top's earliest
+register, ``u_bridge_clk.ack_rdata[6]``, lies 52.0 ps before the tiles' mean.
+Both parts are over their 30 ps shares at SS and at FF, while the total
+stays inside its 100 ps. ``ring_clk`` has 14.6 ps of skew at SS and 8.4 ps
+at FF (``signoff-clean-7``).
 
 Port budgets
 ------------
@@ -296,10 +297,10 @@ derates of 0.95 early and 1.05 late on cells and nets. A driver that is
 weaker, or a load that is larger, uses up margin that the views do not show.
 
 Every output is driven from within 10 um of its pin. The top's ECO stage
-places a BUFx4 at the pin of each output whose driver stood farther in (20
-ports: ``dac_out_data[84:91]``, ``dac_out_data[94]``, ``dac_out_data[254]``,
-``ring_out_data[6]`` and ``scan_out`` 0, 1, 4, 5, 8, 9, 12, 13 and 14,
-``signoff-clean-3``), so that the port net's resistance stays small and the
+places a BUFx4 at the pin of each output whose driver stood farther in (26
+ports: ``dac_out_data[91:82]``, ``dac_out_data[95:94]``, ``dac_out_data[255]``,
+``ring_out_data[2:0]`` and ``scan_out`` 2, 3, 4, 5, 6, 7, 10, 11, 14 and 15,
+``signoff-clean-7``), so that the port net's resistance stays small and the
 views hold.
 
 As an example, take a chip register that launches ``adc_data`` on a clock
@@ -309,9 +310,9 @@ capturing register gets the 600 ps left of the cycle after the block's
 400 ps, less its own setup time and the uncertainty.
 
 Note that the block's own hold repair assumed the minimum delay of 0. After
-the top's ECO stage, the top meets hold by +10.5 ps at SS and +9.5 ps at FF,
-and the flat analysis of both levels by +24.5 ps at SS and +6.3 ps at FF in
-func and +9.3 ps at FF in shift (``signoff-clean-3``).
+the top's ECO stage, the top meets hold by +19.2 ps at SS, by +13.8 ps at TT
+and by +9.6 ps at FF, and the flat analysis of both levels by +19.2 ps at SS
+and by +7.9 ps at FF, the same in func and in shift (``signoff-clean-7``).
 
 Resets
 ------
@@ -379,7 +380,7 @@ stage of each synchronizer.
 
 The longest chain sets a load of 1,433 shift cycles, 14.3 us at 100 MHz.
 The shift simulation of every chain passed on the final netlists
-(``top-route-1``). In functional mode ``scan_en`` is held at 0 and has no budget. In shift
+(``signoff-clean-7``). In functional mode ``scan_en`` is held at 0 and has no budget. In shift
 mode it is timed as an input within 2.0 ns of the mean clock, at both levels,
 to the scan enable of every scan flop and the test enable of every clock
 gate, so that its turns into and out of capture at the shift clocks are
@@ -440,44 +441,43 @@ sign-off run.
      - total
      - run
    * - top's own cells
-     - 3.753
-     - 4.159
+     - 3.895
+     - 4.181
      - 0.034
-     - 7.946
-     - ``signoff-clean-3``
+     - 8.110
+     - ``signoff-clean-7``
    * - one tile
-     - 8.301
-     - 5.853
+     - 8.298
+     - 5.850
      - 0.074
-     - 14.228
-     - ``signoff-clean-3``
+     - 14.222
+     - ``signoff-clean-7``
    * - twelve tiles
      - 
      - 
      - 
-     - 170.740
-     - ``signoff-clean-3``
+     - 170.665
+     - ``signoff-clean-7``
    * - block
      - 
      - 
      - 
-     - 178.686
-     - ``signoff-clean-3``
+     - 178.775
+     - ``signoff-clean-7``
 
 That is 14.9 pJ per symbol, or 3.7 pJ per bit at 48 Gb/s. By cell group, the
-top's own cells take 2.551 mW in the clock network, 1.546 mW in registers
-and 3.848 mW in logic (``signoff-clean-3``), and a tile 2.277, 2.082 and
-9.870 mW (``tile-signoff-2``, repeated in ``signoff-clean-3``). In
-``top-route-1``, with the stock tree, the block took 179.4 mW and the top's
-own cells 8.942 mW.
+top's own cells take 2.480 mW in the clock network, 1.538 mW in registers
+and 4.093 mW in logic, and a tile 2.277, 2.079 and 9.867 mW
+(``signoff-clean-7``). In ``top-route-1``, with the stock tree, the block
+took 179.4 mW and the top's own cells 8.942 mW.
 
-The activity annotates every pin, 80,009 of 80,009 at the top and 111,239
-of 111,239 in a tile. The workloads differ, however. The tile's case runs
-2,600 cycles with ``pipe_en`` at 1 for 85% of them, while the top's workload
-test runs 18,866 cycles with ``adc_valid`` at 1 for only 8.6% of them.
-Most of that run is ring configuration, with DAC bus traffic throughout. The
-top's own figure is therefore low for sustained traffic. It is about 5% of
-the block.
+The activity annotates every pin, 77,827 of 77,827 at the top and 111,239
+of 111,239 in a tile (``signoff-clean-7``). The workloads differ, however.
+The tile's case runs 2,600 cycles with ``pipe_en`` at 1 for 85% of them,
+while the top's workload test runs 18,866 cycles with ``adc_valid`` at 1 for
+only 8.6% of them. Most of that run is ring configuration, with DAC bus
+traffic throughout. The top's own figure is therefore low for sustained
+traffic. It is about 5% of the block.
 
 .. list-table:: Logic cells by threshold voltage (taps, fill and decap left out)
    :header-rows: 1
@@ -489,11 +489,11 @@ the block.
      - SLVT share
      - run
    * - top's own cells
-     - 23,569
+     - 23,489
      - 0
      - 0
      - 0.0%
-     - ``signoff-clean-3``
+     - ``signoff-clean-7``
    * - one tile
      - 30,345
      - 0
@@ -507,11 +507,11 @@ the block.
      - 9.0%
      - ``tile-eco-1``
    * - block
-     - 383,401
+     - 383,321
      - 0
      - 35,640
      - 8.5%
-     - ``signoff-clean-3``
+     - ``signoff-clean-7``
 
 SLVT cells give more than half of the tile's leakage, 37.0 of 70.1 uW
 (``tile-route-1``) and 41.0 of 73.8 uW after the ECO (``tile-eco-1``).
@@ -565,12 +565,13 @@ late and 180.7 early. Time the files with propagated clocks.
 
 In a plain OpenSTA session on the same netlist, Liberty and SPEF, each file
 constrains the same ports as the sign-off SDC and gives the same worst setup
-and hold slack at every port within 0.28 ps at the top and 0.04 ps on the tile,
-against a tolerance of 1 ps (``make handoff-sdc``, ``signoff-clean-5``).
+and hold slack at every port within 0.30 ps at the top (``signoff-clean-7``)
+and 0.04 ps on the tile (``signoff-clean-5``), against a tolerance of 1 ps
+(``make handoff-sdc``).
 
 A Liberty timing arc has one delay, and ``write_timing_model`` fills a
 clock-to-output arc with the latest arrival at the port. The earliest
-arrival at the same port is up to 27.0 ps sooner at SS (``scan_out[2]``, ``signoff-clean-3``),
+arrival at the same port is up to 27.1 ps sooner at SS (``scan_out[2]``, ``signoff-clean-7``),
 where a bus bit is reached over paths of different length. The min views
 are the same views with each clock-to-output table moved down to the
 earliest arrival, so the chip reads both at each corner, for example in
@@ -590,23 +591,23 @@ tile's first scan register, then sees the tile's clock tree under the
 slew that the top's distribution gives it. Views written on the tile's
 own view put that hold up to 12.8 ps early at SS (``liberty-views-1``).
 The tile's views are written from the tile alone on an ideal clock edge,
-since each of the twelve clk pins sees a different slew (58 to 81 ps at
+since each of the twelve clk pins sees a different slew (57 to 77 ps at
 SS); the chip needs them only for flat analysis, where the tile's netlist
 serves better.
 
 Changes in release 1.0.1
 ------------------------
 
-Release 1.0.1 is to replace release 1.0. Its ports, pins, outline, grid,
-bumps and tile are those of 1.0, and its function differs in one case. A request
+Release 1.0.1 replaces release 1.0. Its ports, pins, outline, grid, bumps
+and tile are those of 1.0, and its function differs in one case. A request
 frame that begins on ``ring_in`` while the ring node is held in ring reset
-is now ignored as a whole, even where it lasts beyond the release; release
+is now ignored as a whole, even where it lasts beyond the release. Release
 1.0 took the bytes that arrived after the release as a new request and could
 perform it (see the interface description, Register ring). The top was laid
-out again for this (``signoff-clean-5``), and that layout is not signed off
-yet (Open items). The figures in these notes are release 1.0's where they
-name its runs. The hand-off SDC now stands alone (Hand-off views), and
-sign-off times ``scan_en`` in shift mode (Scan).
+out again for this, so its clock arrivals, skew, port registers and power
+differ from 1.0's, and the figures in these notes are those of 1.0.1. The
+hand-off SDC now stands alone (Hand-off views), and sign-off times
+``scan_en`` in shift mode (Scan).
 
 The stall counter of release 1.1 (``stall_count`` at top register 0x03) is
 specified in the interface description but is not in this block. Its ECO was
@@ -615,9 +616,9 @@ written for the layout of release 1.0 and is not signed off.
 Open items
 ----------
 
-Release 1.0 is signed off (see the README), and its hand-off views agree
+Release 1.0.1 is signed off (see the README), and its hand-off views agree
 with flat timing of each level within 1.35 ps at SS, TT and FF
-(``liberty-check``, ``signoff-clean-3``). These open items affect
+(``liberty-check``, ``signoff-clean-7``). These open items affect
 integration, each with its figure.
 
 .. list-table::
@@ -627,25 +628,18 @@ integration, each with its figure.
    * - item
      - figure
      - run
-   * - ring reset
-     - release 1.0 performs the tail of a request frame that began while the
-       ring node was held in ring reset; release 1.0.1 mends it
-     - ``signoff-clean-3``
-   * - release 1.0.1
-     - the new top misses hold on two DAC bus inputs (-9.8 ps at SS, -3.6 ps
-       at FF); skew through the hierarchy 89.9 ps at SS in ``signoff-clean-5``
-     - ``signoff-clean-6``
-   * - skew share
-     - the top's earliest register lies 36.1 ps before the tiles' mean at
-       SS against a 30 ps share; the 100 ps total holds (69.8 ps)
-     - ``signoff-clean-3``
+   * - skew shares
+     - the tiles' mean arrivals lie 36.3 ps apart at SS and the top's
+       earliest register 52.0 ps before their mean, against shares of 30 ps
+       each; the 100 ps total holds (95.3 ps)
+     - ``signoff-clean-7``
    * - release 1.1
-     - the stall counter is specified but not built on the new top
+     - the stall counter is specified but not built on the top of 1.0.1
      -
    * - SPEF by corner
      - the sign-off extraction has one set of wire resistance and
        capacitance for every corner, so the SS and FF files are the same
-     - ``signoff-clean-3``
+     - ``signoff-clean-7``
 
 The kit has no LVS deck, so the block's LVS was made by
 tracing the layout against the netlist.

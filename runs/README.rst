@@ -372,6 +372,33 @@ extracted parasitics and propagated clocks, in functional mode.
      - 0
      - stock classes only
      - 314 hold and 26 port buffers; 3,076.57 um2 of cells at the top
+   * - ``signoff-clean-7``
+     - 1b70409 (ECO stage, ``make signoff``), 51c8cb1 (``--record``), on the build of ``signoff-clean-5``
+     - the top's ECO stage with 40 ps hold margins at the registers behind input ports: both levels and every own script pass, the top's record after ``--record``
+     - +10.1
+     - 0
+     - +19.2 (SS), +9.6 (FF)
+     - 0
+     - stock classes only
+     - 1,215 hold and 26 port buffers; 3,142.25 um2 of cells at the top
+   * - ``release-runs-5``
+     - 51c8cb1, on the build of ``signoff-clean-7``
+     - ``signoff run --release`` of both levels: SIGNOFF PASS for caprx_tile and caprx (release 1.0.1)
+     - +10.1
+     - 0
+     - +9.6
+     - 0
+     - stock classes only
+     - as ``signoff-clean-7``
+   * - ``ci-lanes-7``
+     - 51c8cb1
+     - ``.ci/run`` from a clean worktree with an empty HOME and build folder: the three lanes pass, cases-check included, on the cases of 19c8872
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 706 s
 
 Records
 -------
@@ -402,3 +429,5 @@ Records
 - ``stall_eco_2.rst``: the second run of the release 1.1 ECO stage, the setup miss that the cut at the read-data D nets leaves, and the ways left for it.
 - ``signoff_clean_5.rst``: the top laid out again for the mended ring node, the tile's record and release runs, the shift SDC fix for ``scan_en``, and the hold and clock slew misses left for the next run.
 - ``signoff_clean_6.rst``: the top's ECO stage run again with its second look at hold, the clock slew fixed, and the two hold misses left.
+- ``signoff_clean_7.rst``: the top's ECO stage with hold margins at the input ports, in which the DAC bus inputs pass, and its ``make signoff``.
+- ``release_runs_5.rst``: the release runs of release 1.0.1.
