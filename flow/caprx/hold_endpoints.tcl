@@ -28,7 +28,7 @@ foreach corner {slow fast} {
 
   # Registers of the top that an input port reaches take the larger margin:
   # their hold rests on a port net that runs from the pin, and routing it
-  # again moved it by up to 14 ps (the DAC bus inputs in signoff-clean-6).
+  # again moved it by up to 24 ps (the DAC bus inputs in signoff-clean-6).
   # Pins of the tiles and output ports are judged by the ordinary margin.
   set count 0
   set paths [find_timing_paths -path_delay min -corner $corner -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_margin]
