@@ -226,8 +226,8 @@ who worked latency, slew, skew, the clock gates and scan shift through it.
      - Chains chosen at both corners at once were tried and made SS worse
        (taps -27.8 to +10.4 ps off) without helping FF, so they were not
        kept (``top-route-2``). Open: an earlier buffered feed for the
-       north strip's gate taps. The 100 ps limit through the hierarchy is
-       the one that sign-off and ``measure-skew`` judge.
+       north strip's gate taps. ``measure-skew`` judges each share as
+       well as the 100 ps total.
      - ``measure-skew`` at SS and FF on ``top-route-3``.
    * - CLK-3
      - The tile's 70 ps output hold floor leaves -8.9 ps at FF on a scan hop

@@ -922,15 +922,15 @@ for the instance and drops the net's parasitics.
      - drives
    * - ``clkbuf_trunk_registers``
      - BUFx12
-     - beside ``clkbuf_trunk``
+     - 3 um below ``clkbuf_trunk``
      - three register band drivers
    * - ``clkbuf_registers_band<b>``
      - BUFx12
-     - beside ``clkbuf_band<b>``
+     - 3 um below ``clkbuf_band<b>``
      - two register pair buffers
    * - ``clkbuf_registers_band<b>_west``, ``_east``
      - BUFx12
-     - beside the tile pair buffers
+     - 3 um below the tile pair buffers
      - the tap chains of that quarter
    * - ``clkbuf_tap_<segment>``
      - BUFx12
@@ -961,6 +961,11 @@ north strip were up to 87 ps late, so the tile trunk gets three BUFx4 stages
 in front of it. With the chains, the taps' means are within -14.9 and +3.9 ps
 of the target at SS (run ``top-route-2``, clock tree stage).
 
+Once the top is routed, a clock trim on the extraction at SS and FF resizes
+the pair buffers and band drivers to give the least spread of the tile pins,
+and sets each tap's chain again by whole BUFx4 stages and the size of its
+last buffer. The cells in these tables are those of the clock tree stage.
+
 .. list-table:: Clock arrivals at the clock tree stage, placement estimate (run ``top-route-2``)
    :header-rows: 1
 
@@ -985,10 +990,10 @@ FF as cell delay does. The routed figures are in the run records.
 
 Clock nets route on M4 to M7, whose resistance per micron is a third to a half
 of M2 and M3's, as the tree's estimate assumes (``set_wire_rc -clock -layer
-M5``). The distribution has no non-default rule. Its longest unbuffered run
-is a 204 um band spine, whose wire delay at M5 resistance is under 15 ps and
-equal on the two halves, and double width would only shorten a delay that is
-already matched.
+M5``). The 21 nets of the distribution keep three times the minimum spacing
+on M4 to M7 at minimum width, and the register branch runs 3 um below the
+tile branch, because a long clock net's routed delay otherwise depends on the
+nets that the router lays beside it.
 
 Clock gates. The top's 70 clock gates (five in each MSE monitor, one in each
 lane input, and the bridge, bus and register file gates) are sinks of gate
